@@ -1,0 +1,23 @@
+name,figure,value
+wcb,bench_full_line_cycles,8.22
+wcb,bench_ingress_to_request_cycles,4
+wcb,bench_partial_line_cycles,17.36
+wcb,bench_random_line_cycles,12.06
+wcb,bench_sets_per_bank,8
+wcb,bench_snoop_to_data_cycles,5
+wcb,bench_snoop_to_response_cycles,3
+wcb,cell_area_um2,8209.91
+wcb,core_area_um2,22025.4
+wcb,die_area_um2,23352.3
+wcb,excepted_endpoints,20
+wcb,exceptions,8
+wcb,full_line_cycles_at_16_sets,4.11
+wcb,hold_slack_ns,-0.02491
+wcb,max_delays_ns,1
+wcb,partial_line_cycles_at_16_sets,8.68
+wcb,period_ns,1
+wcb,power_mw,141.751
+wcb,setup_slack_ns,-0.026843
+wcb,synth_cells,51927
+wcb,timed_endpoints,37701
+wcb,wire_length_um,569136
