@@ -21,6 +21,7 @@ CTS_SETUP_MARGIN_PS     := 10
 CTS_REPAIR_TNS          := 10
 CTS_REPAIR_ITERATIONS   := 1500
 HOLD_MARGIN_FF_PS       := 8
+HOLD_MARGIN_SHIFT_PS    := 8
 HOLD_MARGIN_SS_PS       := 5
 
 ROUTE_LAYER_ADJUSTMENTS := M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20
@@ -36,7 +37,7 @@ ECO_HOLD_MARGIN_SS_PS   := 3
 ECO_ITERATIONS          := 1000
 
 CTS_SETTINGS             = offset=$(CTS_SRAM_OFFSET_PS) trunks=$(CTS_TRUNKS) setup=$(CTS_SETUP_MARGIN_PS) tns=$(CTS_REPAIR_TNS) \
-                           iterations=$(CTS_REPAIR_ITERATIONS) hold=$(HOLD_MARGIN_FF_PS),$(HOLD_MARGIN_SS_PS)
+                           iterations=$(CTS_REPAIR_ITERATIONS) hold=$(HOLD_MARGIN_FF_PS),$(HOLD_MARGIN_SHIFT_PS),$(HOLD_MARGIN_SS_PS)
 ROUTE_SETTINGS           = adjustments=$(ROUTE_LAYER_ADJUSTMENTS) threads=$(BACKEND_THREADS) drt=$(ROUTE_DRT_ITERATIONS) \
                            setup=$(ROUTE_SETUP_MARGIN_PS) tns=$(ROUTE_REPAIR_TNS) iterations=$(ROUTE_REPAIR_ITERATIONS)
 ECO_SETTINGS             = setup=$(ECO_SETUP_MARGIN_PS) hold=$(ECO_HOLD_MARGIN_FF_PS),$(ECO_HOLD_MARGIN_SS_PS) \
@@ -60,13 +61,14 @@ BACKEND_KIT              = $(addprefix $(BACKEND_OUT)/kit/,$(notdir $(BACKEND_KI
 
 SCAN_INPUTS              = $(FLOW_OUT)/3_place.odb $(BACKEND_SCRIPTS)/scan_chains.tcl
 CTS_INPUTS               = $(BACKEND_OUT)/3_scan.odb $(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/hold.tcl \
-                           $(BACKEND_SCRIPTS)/port_delays.tcl $(BACKEND_FUNC_SDC) $(BACKEND_VIEWS)
+                           $(BACKEND_SCRIPTS)/port_delays.tcl $(BACKEND_FUNC_SDC) $(BACKEND_SHIFT_SDC) \
+                           $(BACKEND_VIEWS)
 ROUTE_INPUTS             = $(BACKEND_OUT)/4_cts.odb $(BACKEND_SCRIPTS)/route.tcl $(BACKEND_SCRIPTS)/port_delays.tcl \
                            $(BACKEND_FUNC_SDC) $(BACKEND_VIEWS)
-ECO_INPUTS               = $(BACKEND_OUT)/5_route.odb $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/eco_route.tcl \
+ECO_INPUTS               = $(BACKEND_OUT)/5_route.odb $(BACKEND_SCRIPTS)/eco.tcl \
                            $(BACKEND_SCRIPTS)/port_delays.tcl \
                            $(BACKEND_FUNC_SDC) $(BACKEND_VIEWS) $(BACKEND_PLATFORM)/rcx_patterns.rules
-FINAL_INPUTS             = $(BACKEND_OUT)/5_route.odb $(BACKEND_SCRIPTS)/final.tcl $(BACKEND_FUNC_SDC) \
+FINAL_INPUTS             = $(BACKEND_OUT)/5_eco.odb $(BACKEND_SCRIPTS)/final.tcl $(BACKEND_FUNC_SDC) \
                            $(BACKEND_VIEWS) $(BACKEND_KIT_SOURCES) $(BACKEND_PLATFORM)/KLayout/asap7.lyt \
                            $(BACKEND_PLATFORM)/rcx_patterns.rules $(FLOW_HOME)/util/def2stream.py
 VIEWS_INPUTS             = $(BACKEND_OUT)/6_final.odb $(BACKEND_OUT)/6_final.gds $(BACKEND_SCRIPTS)/views.tcl \
@@ -105,7 +107,7 @@ $(BACKEND_OUT)/stamps/5_route: $(BACKEND_OUT)/4_cts.odb backend-stamp-force
 $(BACKEND_OUT)/stamps/5_eco: $(BACKEND_OUT)/5_route.odb backend-stamp-force
 	$(call backend_stamp,$(ECO_INPUTS),$(ECO_SETTINGS),openroad -version)
 
-$(BACKEND_OUT)/stamps/6_final: $(BACKEND_OUT)/5_route.odb $(BACKEND_KIT) backend-stamp-force
+$(BACKEND_OUT)/stamps/6_final: $(BACKEND_OUT)/5_eco.odb $(BACKEND_KIT) backend-stamp-force
 	$(call backend_stamp,$(FINAL_INPUTS),,openroad -version && klayout -v)
 
 $(BACKEND_OUT)/stamps/views: $(BACKEND_OUT)/6_final.odb backend-stamp-force
@@ -149,10 +151,15 @@ $(BACKEND_OUT)/4_cts.odb: $(BACKEND_OUT)/stamps/4_cts
 	env $(BACKEND_ENV) CTS_SRAM_OFFSET_PS=$(CTS_SRAM_OFFSET_PS) CTS_TRUNKS=$(CTS_TRUNKS) CTS_SETUP_MARGIN_PS=$(CTS_SETUP_MARGIN_PS) \
 	    CTS_REPAIR_TNS=$(CTS_REPAIR_TNS) CTS_REPAIR_ITERATIONS=$(CTS_REPAIR_ITERATIONS) \
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/4_cts.log $(BACKEND_SCRIPTS)/cts.tcl
-	env $(BACKEND_ENV) HOLD_CORNER=ff HOLD_MARGIN_PS=$(HOLD_MARGIN_FF_PS) HOLD_INPUT=4_cts_setup \
-	    HOLD_OUTPUT=4_hold_ff $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/4_hold_ff.log $(BACKEND_SCRIPTS)/hold.tcl
-	env $(BACKEND_ENV) HOLD_CORNER=ss HOLD_MARGIN_PS=$(HOLD_MARGIN_SS_PS) HOLD_INPUT=4_hold_ff \
-	    HOLD_OUTPUT=4_cts $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/4_hold_ss.log $(BACKEND_SCRIPTS)/hold.tcl
+	env $(BACKEND_ENV) HOLD_CORNER=ff HOLD_MODE=func HOLD_SDC=$(BACKEND_FUNC_SDC) HOLD_MARGIN_PS=$(HOLD_MARGIN_FF_PS) \
+	    HOLD_INPUT=4_cts_setup HOLD_OUTPUT=4_hold_ff \
+	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/4_hold_ff.log $(BACKEND_SCRIPTS)/hold.tcl
+	env $(BACKEND_ENV) HOLD_CORNER=ff HOLD_MODE=shift HOLD_SDC=$(BACKEND_SHIFT_SDC) HOLD_MARGIN_PS=$(HOLD_MARGIN_SHIFT_PS) \
+	    HOLD_INPUT=4_hold_ff HOLD_OUTPUT=4_hold_shift \
+	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/4_hold_shift.log $(BACKEND_SCRIPTS)/hold.tcl
+	env $(BACKEND_ENV) HOLD_CORNER=ss HOLD_MODE=func HOLD_SDC=$(BACKEND_FUNC_SDC) HOLD_MARGIN_PS=$(HOLD_MARGIN_SS_PS) \
+	    HOLD_INPUT=4_hold_shift HOLD_OUTPUT=4_cts \
+	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/4_hold_ss.log $(BACKEND_SCRIPTS)/hold.tcl
 
 $(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/stamps/5_route
 	@mkdir -p $(BACKEND_OUT)/logs
@@ -163,10 +170,9 @@ $(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/stamps/5_route
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_route.log $(BACKEND_SCRIPTS)/route.tcl
 
 # ECO
-# Hold is repaired at FF, then setup and hold at SS, each in a session of
-# its own on the extracted routed database, and the block is routed again.
-# The stage does not feed the final database yet: its full reroute doubles
-# the routing time.
+# Each session extracts the routed database, repairs at one corner, and
+# routes again only the nets at new and resized cells, with every other cell
+# locked in place: setup, slew and hold at SS first, then hold at FF.
 ECO_ENV                  = ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" ROUTE_DRT_ITERATIONS=$(ROUTE_DRT_ITERATIONS) \
                            ECO_ITERATIONS=$(ECO_ITERATIONS) \
                            ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
@@ -174,14 +180,13 @@ ECO_ENV                  = ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" 
 $(BACKEND_OUT)/5_eco.odb: $(BACKEND_OUT)/stamps/5_eco
 	@mkdir -p $(BACKEND_OUT)/logs
 	rm -f $@
-	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ff ECO_SETUP=0 ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_FF_PS) \
-	    ECO_INPUT=5_route ECO_OUTPUT=5_eco_ff ECO_SPEF= \
-	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_ff.log $(BACKEND_SCRIPTS)/eco.tcl
 	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ss ECO_SETUP=1 ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_SS_PS) \
-	    ECO_INPUT=5_eco_ff ECO_OUTPUT=5_eco_ss ECO_SPEF=5_eco_ff.spef \
+	    ECO_INPUT=5_route ECO_OUTPUT=5_eco_ss \
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_ss.log $(BACKEND_SCRIPTS)/eco.tcl
-	env $(BACKEND_ENV) $(ECO_ENV) ECO_INPUT=5_eco_ss ECO_OUTPUT=5_eco \
-	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_route.log $(BACKEND_SCRIPTS)/eco_route.tcl
+	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ff ECO_SETUP=0 ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_FF_PS) \
+	    ECO_INPUT=5_eco_ss ECO_OUTPUT=5_eco_ff \
+	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_ff.log $(BACKEND_SCRIPTS)/eco.tcl
+	cp $(BACKEND_OUT)/5_eco_ff.odb $@
 
 $(BACKEND_OUT)/6_final.odb: $(BACKEND_OUT)/stamps/6_final
 	@mkdir -p $(BACKEND_OUT)/logs

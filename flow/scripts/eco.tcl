@@ -1,5 +1,6 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Timing repair on the routed database at one corner
+# eco.tcl    Timing repair on the routed database at one corner, and
+#            incremental routing of what the repair changed
 # ----------------------------------------------------------------------------
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set backend_out  $::env(BACKEND_OUT)
@@ -37,17 +38,13 @@ set_dont_touch [get_cells {u_clock_reset.*_mux.* u_clock_reset.u_ctl_out_buffer
     u_clock_reset.u_divider.u_clock_buffer u_clock_reset.u_divider.u_hold}]
 
 # Parasitics of the routed wires
-# The kit has one set of extraction rules, which serves both corners. The
-# second session reads the first one's extraction: nets that the first
-# session changed keep their old figures there, and new nets are estimated.
-if {$::env(ECO_SPEF) eq ""} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $backend_out/$output.spef
-    read_spef -corner $corner $backend_out/$output.spef
-} else {
-    read_spef -corner $corner $backend_out/$::env(ECO_SPEF)
-}
+# The kit has one set of extraction rules, which serves every corner. Each
+# session extracts the database that it reads, so the second one sees the
+# first one's repair as routed.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $backend_out/$output.spef
+read_spef -corner $corner $backend_out/$output.spef
 set_propagated_clock [all_clocks]
 
 source [file dirname [info script]]/port_delays.tcl
@@ -66,9 +63,22 @@ puts [format "eco: %s before repair, setup %s, hold %s ns" $corner \
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The global router follows every change from here on (-start_incremental),
+# and routes again only the nets that the repair and the placement touched.
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Masters before the repair, so that new and resized cells can be told apart.
+set master_before [dict create]
+foreach inst [$block getInsts] {
+    dict set master_before [$inst getName] [[$inst getMaster] getName]
+}
+
 # The fill comes out so that new cells find room. The SS session also
-# repairs slew and capacitance on the extracted wires. The routing stage of
-# the ECO (eco_route.tcl) routes the whole block again from the global route.
+# repairs slew and capacitance on the extracted wires.
 remove_fillers
 if {$::env(ECO_SETUP)} {
     repair_design -slew_margin 10 -cap_margin 10
@@ -76,19 +86,84 @@ if {$::env(ECO_SETUP)} {
         -max_iterations $::env(ECO_ITERATIONS)
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 15
+
+# Only new and resized cells may move: every other cell is locked for the
+# legalisation and placed again after it, so that its wires stay valid.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $master_before $name] && \
+            [dict get $master_before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
+
+# The wires of every net at a changed cell are taken out and routed again.
+set touched [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts [format "eco: %d cells changed, %d nets to route again" [llength $changed] [dict size $touched]]
+global_route -end_incremental -congestion_report_file $backend_out/${output}_congestion.rpt
+
+set after_setup [sta::worst_slack_cmd max]
+set after_hold  [sta::worst_slack_cmd min]
+
+# ----------------------------------------------------------------------------
+# Fill and detailed route
+# ----------------------------------------------------------------------------
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement
+global_connect
+
+detailed_route \
+    -output_drc $backend_out/${output}_drc.rpt \
+    -droute_end_iter $::env(ROUTE_DRT_ITERATIONS) \
+    -verbose 1
+global_connect
 
 write_db $backend_out/$output.odb
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Slack after the repair counts the new and changed nets by estimate.
+# Slack after the repair counts the new and changed nets by estimate; the
+# next session or the final stage extracts them as routed.
+set markers 0
+if {[file exists $backend_out/${output}_drc.rpt]} {
+    set drc [open $backend_out/${output}_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+}
 set report [open $backend_out/$output.rpt w]
 puts $report [format "%-24s %s" "corner" $corner]
 puts $report [format "%-24s %s ns" "setup WNS before" [sta::format_time $before_setup 3]]
 puts $report [format "%-24s %s ns" "hold WNS before" [sta::format_time $before_hold 3]]
-puts $report [format "%-24s %s ns" "setup WNS after" [sta::format_time [sta::worst_slack_cmd max] 3]]
-puts $report [format "%-24s %s ns" "hold WNS after" [sta::format_time [sta::worst_slack_cmd min] 3]]
+puts $report [format "%-24s %s ns" "setup WNS after" [sta::format_time $after_setup 3]]
+puts $report [format "%-24s %s ns" "hold WNS after" [sta::format_time $after_hold 3]]
+puts $report [format "%-24s %d" "cells changed" [llength $changed]]
+puts $report [format "%-24s %d" "nets routed again" [dict size $touched]]
+puts $report [format "%-24s %s" "router violations" $markers]
 close $report

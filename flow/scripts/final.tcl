@@ -23,7 +23,7 @@ foreach {corner tag} {ss SS ff FF} {
     read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 }
 
-read_db $backend_out/5_route.odb
+read_db $backend_out/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 

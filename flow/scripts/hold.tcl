@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set backend_out  $::env(BACKEND_OUT)
-set func_sdc     $::env(BACKEND_FUNC_SDC)
+set hold_sdc     $::env(HOLD_SDC)
 set corner       $::env(HOLD_CORNER)
+set mode         $::env(HOLD_MODE)
 set tag          [string toupper $corner]
 
 # ----------------------------------------------------------------------------
@@ -26,7 +27,7 @@ read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 
 read_db $backend_out/$::env(HOLD_INPUT).odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $hold_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
@@ -40,17 +41,21 @@ set_dont_touch [get_cells {u_clock_reset.*_mux.* u_clock_reset.u_ctl_out_buffer
     u_clock_reset.u_divider.u_clock_buffer u_clock_reset.u_divider.u_hold}]
 
 source [file dirname [info script]]/port_delays.tcl
-write_port_delay_copy $func_sdc $corner $backend_out/4_hold_$corner.sdc
-read_sdc $backend_out/4_hold_$corner.sdc
+write_port_delay_copy $hold_sdc $corner $backend_out/$::env(HOLD_OUTPUT).sdc
+read_sdc $backend_out/$::env(HOLD_OUTPUT).sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# scan_enable is left free, so that the shift paths into SI are repaired
-# with the functional ones. Both modes clock the registers through the same
-# tree below the scan muxes.
-unset_case_analysis [get_ports scan_enable]
+# In the functional session scan_enable is left free, so that the shift
+# paths into SI are repaired with the functional ones. The shift session
+# reads the shift SDC as it stands: clk_scan then clocks both domains, and
+# the paths between them (false in the functional mode) are repaired there.
+# Run clean-2 missed 24.9 ps of hold on them at FF in shift mode.
+if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_enable]
+}
 estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min
@@ -80,6 +85,7 @@ foreach inst [$block getInsts] {
 }
 set report [open $backend_out/$::env(HOLD_OUTPUT).rpt w]
 puts $report [format "%-24s %s" "corner" $corner]
+puts $report [format "%-24s %s" "mode" $mode]
 foreach {label side} {"setup WNS" max "hold WNS" min} {
     puts $report [format "%-24s %s" $label [sta::format_time [sta::worst_slack_cmd $side] 1]]
 }

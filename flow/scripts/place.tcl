@@ -44,6 +44,18 @@ global_placement -timing_driven -routability_driven \
     -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis maps every constant to one tie cell of each kind. The low one
+# drove 42 pins across the die (SRAM address bits and the port buffers of
+# constant outputs), with 0.93 ns of slew at them (run clean-2). Each load
+# now gets a tie cell of its own beside it.
+foreach {cell pin} [concat $tie_low $tie_high] {
+    set lib_name [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+    repair_tie_fanout -separation 1.0 $lib_name/$cell/$pin
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # scan_enable is held at 0 in the functional SDC, and the repair skips nets

@@ -23,7 +23,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch  5.400 -o
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 10.800 -offset 4.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 21.600 -offset 4.000
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The stack from the rails to the M5 straps leaves a bar on M3 at each
+# crossing, as wide as the array under the strap. Under the 0.504 um straps,
+# 14 cuts in a row gave bars of 0.49 um across 13 M3 tracks, and the router
+# left 34 spacing markers at SE pins beside them (run clean-2). Three cuts
+# keep each bar about as wide as under the 0.120 um straps of run clean-1,
+# whose routing was clean; each crossing carries a few microamperes.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Vias above M6
