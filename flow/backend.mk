@@ -170,9 +170,10 @@ $(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/stamps/5_route
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_route.log $(BACKEND_SCRIPTS)/route.tcl
 
 # ECO
-# Each session extracts the routed database, repairs at one corner, and
-# routes again only the nets at new and resized cells, with every other cell
-# locked in place: setup, slew and hold at SS first, then hold at FF.
+# Each session extracts the database it reads and repairs at one corner,
+# with every cell but the new and resized ones locked in place: setup, slew
+# and hold at SS first, then hold at FF. The FF session routes the block
+# again.
 ECO_ENV                  = ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" ROUTE_DRT_ITERATIONS=$(ROUTE_DRT_ITERATIONS) \
                            ECO_ITERATIONS=$(ECO_ITERATIONS) \
                            ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
@@ -180,10 +181,10 @@ ECO_ENV                  = ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" 
 $(BACKEND_OUT)/5_eco.odb: $(BACKEND_OUT)/stamps/5_eco
 	@mkdir -p $(BACKEND_OUT)/logs
 	rm -f $@
-	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ss ECO_SETUP=1 ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_SS_PS) \
+	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ss ECO_SETUP=1 ECO_ROUTE=0 ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_SS_PS) \
 	    ECO_INPUT=5_route ECO_OUTPUT=5_eco_ss \
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_ss.log $(BACKEND_SCRIPTS)/eco.tcl
-	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ff ECO_SETUP=0 ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_FF_PS) \
+	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ff ECO_SETUP=0 ECO_ROUTE=1 ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_FF_PS) \
 	    ECO_INPUT=5_eco_ss ECO_OUTPUT=5_eco_ff \
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_ff.log $(BACKEND_SCRIPTS)/eco.tcl
 	cp $(BACKEND_OUT)/5_eco_ff.odb $@

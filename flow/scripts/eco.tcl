@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Timing repair on the routed database at one corner, and
-#            incremental routing of what the repair changed
+# eco.tcl    Timing repair on the routed database at one corner, and in
+#            the last session the routing again
 # ----------------------------------------------------------------------------
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set backend_out  $::env(BACKEND_OUT)
@@ -63,14 +63,6 @@ puts [format "eco: %s before repair, setup %s, hold %s ns" $corner \
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The global router follows every change from here on (-start_incremental),
-# and routes again only the nets that the repair and the placement touched.
-set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
 # Masters before the repair, so that new and resized cells can be told apart.
 set master_before [dict create]
 foreach inst [$block getInsts] {
@@ -88,7 +80,7 @@ if {$::env(ECO_SETUP)} {
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 15
 
 # Only new and resized cells may move: every other cell is locked for the
-# legalisation and placed again after it, so that its wires stay valid.
+# legalisation and placed again after it.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -108,55 +100,77 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
-
-# The wires of every net at a changed cell are taken out and routed again.
-set touched [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts [format "eco: %d cells changed, %d nets to route again" [llength $changed] [dict size $touched]]
-global_route -end_incremental -congestion_report_file $backend_out/${output}_congestion.rpt
+puts [format "eco: %s, %d cells new or resized" $corner [llength $changed]]
 
 set after_setup [sta::worst_slack_cmd max]
 set after_hold  [sta::worst_slack_cmd min]
 
 # ----------------------------------------------------------------------------
-# Fill and detailed route
+# Routing
 # ----------------------------------------------------------------------------
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement
-global_connect
+# A session without routing leaves the old wires in place: the next session
+# extracts them, which is close for cells that were only resized or moved a
+# little, and leaves the few new nets without wire. The last session routes
+# the block again. The router here does not route changed nets alone: with
+# the other nets' wires kept, it assigned tracks to every guide again and
+# stopped with 10,247 broken nets (trial on run clean-2). So every signal
+# wire comes out, the global route is made again, and the detailed route
+# starts from it.
+set markers "not routed"
+if {$::env(ECO_ROUTE)} {
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
+    }
+    puts "eco: wires of $removed nets removed"
 
-detailed_route \
-    -output_drc $backend_out/${output}_drc.rpt \
-    -droute_end_iter $::env(ROUTE_DRT_ITERATIONS) \
-    -verbose 1
-global_connect
+    # Layers and adjustments as in the routing stage.
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    tee -variable route_log {global_route -congestion_iterations 50 -verbose \
+        -congestion_report_file $backend_out/${output}_congestion.rpt}
+    if {![regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> overflow]} {
+        error "no overflow total in the global route log"
+    }
+    puts "eco: global route overflow $overflow"
+
+    repair_antennas
+    check_antennas
+
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    check_placement
+    global_connect
+
+    detailed_route \
+        -output_drc $backend_out/${output}_drc.rpt \
+        -droute_end_iter $::env(ROUTE_DRT_ITERATIONS) \
+        -verbose 1
+    global_connect
+
+    set markers 0
+    if {[file exists $backend_out/${output}_drc.rpt]} {
+        set drc [open $backend_out/${output}_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+        close $drc
+    }
+}
 
 write_db $backend_out/$output.odb
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Slack after the repair counts the new and changed nets by estimate; the
-# next session or the final stage extracts them as routed.
-set markers 0
-if {[file exists $backend_out/${output}_drc.rpt]} {
-    set drc [open $backend_out/${output}_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
-    close $drc
-}
+# Slack after the repair counts the changed nets by their old wires and the
+# new ones without wire; the next session or the final stage extracts them
+# as routed.
 set report [open $backend_out/$output.rpt w]
 puts $report [format "%-24s %s" "corner" $corner]
 puts $report [format "%-24s %s ns" "setup WNS before" [sta::format_time $before_setup 3]]
@@ -164,6 +178,5 @@ puts $report [format "%-24s %s ns" "hold WNS before" [sta::format_time $before_h
 puts $report [format "%-24s %s ns" "setup WNS after" [sta::format_time $after_setup 3]]
 puts $report [format "%-24s %s ns" "hold WNS after" [sta::format_time $after_hold 3]]
 puts $report [format "%-24s %d" "cells changed" [llength $changed]]
-puts $report [format "%-24s %d" "nets routed again" [dict size $touched]]
 puts $report [format "%-24s %s" "router violations" $markers]
 close $report
