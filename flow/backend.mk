@@ -66,8 +66,7 @@ CTS_INPUTS               = $(BACKEND_OUT)/3_scan.odb $(BACKEND_SCRIPTS)/cts.tcl 
 ROUTE_INPUTS             = $(BACKEND_OUT)/4_cts.odb $(BACKEND_SCRIPTS)/route.tcl $(BACKEND_SCRIPTS)/port_delays.tcl \
                            $(BACKEND_FUNC_SDC) $(BACKEND_VIEWS)
 ECO_INPUTS               = $(BACKEND_OUT)/5_route.odb $(BACKEND_SCRIPTS)/eco.tcl \
-                           $(BACKEND_SCRIPTS)/port_delays.tcl \
-                           $(BACKEND_FUNC_SDC) $(BACKEND_VIEWS) $(BACKEND_PLATFORM)/rcx_patterns.rules
+                           $(BACKEND_FUNC_SDC) $(BACKEND_SHIFT_SDC) $(BACKEND_VIEWS) $(BACKEND_PLATFORM)/rcx_patterns.rules
 FINAL_INPUTS             = $(BACKEND_OUT)/5_eco.odb $(BACKEND_SCRIPTS)/final.tcl $(BACKEND_FUNC_SDC) \
                            $(BACKEND_VIEWS) $(BACKEND_KIT_SOURCES) $(BACKEND_PLATFORM)/KLayout/asap7.lyt \
                            $(BACKEND_PLATFORM)/rcx_patterns.rules $(FLOW_HOME)/util/def2stream.py
@@ -172,8 +171,8 @@ $(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/stamps/5_route
 # ECO
 # Each session extracts the database it reads and repairs at one corner,
 # with every cell but the new and resized ones locked in place: setup, slew
-# and hold at SS first, then hold at FF. The FF session routes the block
-# again.
+# and hold at SS, hold in shift mode at FF, then hold at FF. The last session
+# routes the block again.
 ECO_ENV                  = ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" ROUTE_DRT_ITERATIONS=$(ROUTE_DRT_ITERATIONS) \
                            ECO_ITERATIONS=$(ECO_ITERATIONS) \
                            ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
@@ -181,11 +180,14 @@ ECO_ENV                  = ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" 
 $(BACKEND_OUT)/5_eco.odb: $(BACKEND_OUT)/stamps/5_eco
 	@mkdir -p $(BACKEND_OUT)/logs
 	rm -f $@
-	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ss ECO_SETUP=1 ECO_ROUTE=0 ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_SS_PS) \
-	    ECO_INPUT=5_route ECO_OUTPUT=5_eco_ss \
+	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ss ECO_MODE=func ECO_SDC=$(BACKEND_FUNC_SDC) ECO_SETUP=1 ECO_ROUTE=0 \
+	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_SS_PS) ECO_INPUT=5_route ECO_OUTPUT=5_eco_ss \
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_ss.log $(BACKEND_SCRIPTS)/eco.tcl
-	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ff ECO_SETUP=0 ECO_ROUTE=1 ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_FF_PS) \
-	    ECO_INPUT=5_eco_ss ECO_OUTPUT=5_eco_ff \
+	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ff ECO_MODE=shift ECO_SDC=$(BACKEND_SHIFT_SDC) ECO_SETUP=0 ECO_ROUTE=0 \
+	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_FF_PS) ECO_INPUT=5_eco_ss ECO_OUTPUT=5_eco_shift \
+	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_shift.log $(BACKEND_SCRIPTS)/eco.tcl
+	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ff ECO_MODE=func ECO_SDC=$(BACKEND_FUNC_SDC) ECO_SETUP=0 ECO_ROUTE=1 \
+	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_FF_PS) ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco_ff \
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_ff.log $(BACKEND_SCRIPTS)/eco.tcl
 	cp $(BACKEND_OUT)/5_eco_ff.odb $@
 

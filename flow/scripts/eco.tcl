@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set backend_out  $::env(BACKEND_OUT)
-set func_sdc     $::env(BACKEND_FUNC_SDC)
+set eco_sdc      $::env(ECO_SDC)
+set mode         $::env(ECO_MODE)
 set corner       $::env(ECO_CORNER)
 set tag          [string toupper $corner]
 set output       $::env(ECO_OUTPUT)
@@ -27,37 +28,90 @@ foreach vt {LVT RVT SLVT} {
 read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 
 read_db $backend_out/$::env(ECO_INPUT).odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
+
+# Parasitics of the routed wires
+# The kit has one set of extraction rules, which serves every corner. Each
+# session extracts the database that it reads, so the second one sees the
+# first one's repair as routed. The parasitics are read ahead of the SDC, as
+# sign-off reads them, so that the SDC picks the same reference register.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $backend_out/$output.spef
+read_spef -corner $corner $backend_out/$output.spef
+
+set ::clock_tree_built 1
+read_sdc $eco_sdc
+set_propagated_clock [all_clocks]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DHL* DLL*}
 set_dont_touch [get_cells {u_clock_reset.*_mux.* u_clock_reset.u_ctl_out_buffer
     u_clock_reset.u_divider.u_clock_buffer u_clock_reset.u_divider.u_hold}]
 
-# Parasitics of the routed wires
-# The kit has one set of extraction rules, which serves every corner. Each
-# session extracts the database that it reads, so the second one sees the
-# first one's repair as routed.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $backend_out/$output.spef
-read_spef -corner $corner $backend_out/$output.spef
-set_propagated_clock [all_clocks]
-
-source [file dirname [info script]]/port_delays.tcl
-write_port_delay_copy $func_sdc $corner $backend_out/$output.sdc
+# Port delays of the repair copy
+# The SDC counts port delays from the reference register's arrival, early
+# for hold and late for setup, and that register is not the mean: on the
+# final database of run clean-2 at FF its early arrival was 173.2 ps against
+# a mean of 186.2 ps. A copy from the mean therefore judged input hold 13 ps
+# too kindly, and sign-off found -10.7 ps where the repair had seen none.
+# Here the copy counts from the reference register's own early and late
+# arrival at the loaded corner.
+proc write_reference_delay_copy {sdc path} {
+    set source [open $sdc]
+    set text [read $source]
+    close $source
+    foreach {line variable clock} [regexp -all -inline -line {^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]} $text] {
+        set pin ""
+        foreach key [array names ::clock_arrival::chosen $clock,*] {
+            set pin $::clock_arrival::chosen($key)
+        }
+        if {$pin eq ""} {
+            error "no reference register of $clock"
+        }
+        set vertex [lindex [$pin vertices] 0]
+        foreach side {min max} {
+            set times {}
+            dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+                if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
+                    lappend times $time
+                }
+            }
+            if {[llength $times] != 1} {
+                error "no single $side arrival of $clock at [sta::get_full_name $pin]"
+            }
+            set arrival($side) [sta::time_sta_ui [lindex $times 0]]
+        }
+        puts [format "eco: ports of %s from %s, early %.1f ps, late %.1f ps" $clock \
+            [sta::get_full_name $pin] $arrival(min) $arrival(max)]
+        regsub -all -line "^set\\s+$variable\\s+\\\[at_mean_arrival\\s+$clock\\\]" $text \
+            "set $variable \[list -clock $clock\]" text
+        foreach {command side sign} {set_input_delay min + set_input_delay max + \
+                set_output_delay max - set_output_delay min -} {
+            set other [expr {$side eq "min" ? "max" : "min"}]
+            set offset [expr {$command eq "set_input_delay" ? $arrival($side) : $arrival($other)}]
+            regsub -all -line "($command\\s+\\{\\*\\}\\\$$variable\\s+-$side\\s+)(\\S+)" $text \
+                "\\1\[expr {\\2 $sign $offset}\]" text
+        }
+    }
+    set copy [open $path w]
+    puts $copy $text
+    close $copy
+}
+write_reference_delay_copy $eco_sdc $backend_out/$output.sdc
 read_sdc $backend_out/$output.sdc
 set_propagated_clock [all_clocks]
 
-# The shift paths into SI are repaired with the functional ones, as in hold.tcl.
-unset_case_analysis [get_ports scan_enable]
+# As in hold.tcl, the functional sessions leave scan_enable free, and the
+# shift session reads the shift SDC as it stands.
+if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_enable]
+}
 
 set before_setup [sta::worst_slack_cmd max]
 set before_hold  [sta::worst_slack_cmd min]
-puts [format "eco: %s before repair, setup %s, hold %s ns" $corner \
+puts [format "eco: %s %s before repair, setup %s, hold %s ns" $mode $corner \
     [sta::format_time $before_setup 3] [sta::format_time $before_hold 3]]
 
 # ----------------------------------------------------------------------------
@@ -173,6 +227,7 @@ write_db $backend_out/$output.odb
 # as routed.
 set report [open $backend_out/$output.rpt w]
 puts $report [format "%-24s %s" "corner" $corner]
+puts $report [format "%-24s %s" "mode" $mode]
 puts $report [format "%-24s %s ns" "setup WNS before" [sta::format_time $before_setup 3]]
 puts $report [format "%-24s %s ns" "hold WNS before" [sta::format_time $before_hold 3]]
 puts $report [format "%-24s %s ns" "setup WNS after" [sta::format_time $after_setup 3]]
