@@ -59,6 +59,8 @@ set_dont_touch [get_cells {u_clock_reset.*_mux.* u_clock_reset.u_ctl_out_buffer
 # Here the copy counts from the reference register's own early and late
 # arrival at the loaded corner.
 proc write_reference_delay_copy {sdc path} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
     set source [open $sdc]
     set text [read $source]
     close $source
@@ -111,7 +113,7 @@ if {$mode eq "func"} {
 
 set before_setup [sta::worst_slack_cmd max]
 set before_hold  [sta::worst_slack_cmd min]
-puts [format "eco: %s %s before repair, setup %s, hold %s ns" $mode $corner \
+puts [format "eco: %s %s before repair, setup %s, hold %s ps" $mode $corner \
     [sta::format_time $before_setup 3] [sta::format_time $before_hold 3]]
 
 # ----------------------------------------------------------------------------
@@ -228,10 +230,10 @@ write_db $backend_out/$output.odb
 set report [open $backend_out/$output.rpt w]
 puts $report [format "%-24s %s" "corner" $corner]
 puts $report [format "%-24s %s" "mode" $mode]
-puts $report [format "%-24s %s ns" "setup WNS before" [sta::format_time $before_setup 3]]
-puts $report [format "%-24s %s ns" "hold WNS before" [sta::format_time $before_hold 3]]
-puts $report [format "%-24s %s ns" "setup WNS after" [sta::format_time $after_setup 3]]
-puts $report [format "%-24s %s ns" "hold WNS after" [sta::format_time $after_hold 3]]
+puts $report [format "%-24s %s ps" "setup WNS before" [sta::format_time $before_setup 3]]
+puts $report [format "%-24s %s ps" "hold WNS before" [sta::format_time $before_hold 3]]
+puts $report [format "%-24s %s ps" "setup WNS after" [sta::format_time $after_setup 3]]
+puts $report [format "%-24s %s ps" "hold WNS after" [sta::format_time $after_hold 3]]
 puts $report [format "%-24s %d" "cells changed" [llength $changed]]
 puts $report [format "%-24s %s" "router violations" $markers]
 close $report
