@@ -125,6 +125,16 @@ foreach inst [$block getInsts] {
     dict set master_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The global router follows the repair. Without it, the pin swaps of the
+# setup repair crashed in the router's callback (grt::GlobalRouter::addDirtyNet
+# from dbITerm::disconnect, signal 11) on the database of this flow's routing
+# stage, while the same repair had run on an earlier database.
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # The fill comes out so that new cells find room. The SS session also
 # repairs slew and capacitance on the extracted wires.
 remove_fillers
@@ -156,6 +166,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
+global_route -end_incremental
 puts [format "eco: %s, %d cells new or resized" $corner [llength $changed]]
 
 set after_setup [sta::worst_slack_cmd max]
@@ -185,11 +196,6 @@ if {$::env(ECO_ROUTE)} {
     }
     puts "eco: wires of $removed nets removed"
 
-    # Layers and adjustments as in the routing stage.
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
     tee -variable route_log {global_route -congestion_iterations 50 -verbose \
         -congestion_report_file $backend_out/${output}_congestion.rpt}
     if {![regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> overflow]} {
