@@ -169,10 +169,10 @@ $(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/stamps/5_route
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_route.log $(BACKEND_SCRIPTS)/route.tcl
 
 # ECO
-# Each session extracts the database it reads and repairs at one corner,
-# with every cell but the new and resized ones locked in place: setup, slew
-# and hold at SS, hold in shift mode at FF, then hold at FF. The last session
-# routes the block again.
+# Each session repairs at one corner, with the extraction of the routed
+# database and every cell but the new and resized ones locked in place:
+# setup, slew and hold at SS, hold in shift mode at FF, then hold at FF. The
+# last session routes the block again.
 ECO_ENV                  = ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" ROUTE_DRT_ITERATIONS=$(ROUTE_DRT_ITERATIONS) \
                            ECO_ITERATIONS=$(ECO_ITERATIONS) \
                            ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
@@ -181,13 +181,13 @@ $(BACKEND_OUT)/5_eco.odb: $(BACKEND_OUT)/stamps/5_eco
 	@mkdir -p $(BACKEND_OUT)/logs
 	rm -f $@
 	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ss ECO_MODE=func ECO_SDC=$(BACKEND_FUNC_SDC) ECO_SETUP=1 ECO_ROUTE=0 \
-	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_SS_PS) ECO_INPUT=5_route ECO_OUTPUT=5_eco_ss \
+	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_SS_PS) ECO_INPUT=5_route ECO_OUTPUT=5_eco_ss ECO_SPEF= \
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_ss.log $(BACKEND_SCRIPTS)/eco.tcl
 	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ff ECO_MODE=shift ECO_SDC=$(BACKEND_SHIFT_SDC) ECO_SETUP=0 ECO_ROUTE=0 \
-	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_FF_PS) ECO_INPUT=5_eco_ss ECO_OUTPUT=5_eco_shift \
+	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_FF_PS) ECO_INPUT=5_eco_ss ECO_OUTPUT=5_eco_shift ECO_SPEF=5_eco_ss.spef \
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_shift.log $(BACKEND_SCRIPTS)/eco.tcl
 	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ff ECO_MODE=func ECO_SDC=$(BACKEND_FUNC_SDC) ECO_SETUP=0 ECO_ROUTE=1 \
-	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_FF_PS) ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco_ff \
+	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_FF_PS) ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco_ff ECO_SPEF=5_eco_ss.spef \
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_ff.log $(BACKEND_SCRIPTS)/eco.tcl
 	cp $(BACKEND_OUT)/5_eco_ff.odb $@
 

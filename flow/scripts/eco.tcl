@@ -33,15 +33,48 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires
-# The kit has one set of extraction rules, which serves every corner. Each
-# session extracts the database that it reads, so the second one sees the
-# first one's repair as routed. The parasitics are read ahead of the SDC, as
-# sign-off reads them, so that the SDC picks the same reference register.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $backend_out/$output.spef
-read_spef -corner $corner $backend_out/$output.spef
+# The kit has one set of extraction rules, which serves every corner. The
+# first session extracts the routed database and the later ones read that
+# extraction (ECO_SPEF).
+if {$::env(ECO_SPEF) eq ""} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $backend_out/$output.spef
+    set spef $backend_out/$output.spef
+} else {
+    set spef $backend_out/$::env(ECO_SPEF)
+}
 
+# The signal wires come out of the database here, and the last session
+# routes the block again. On a routed database repair_timing takes the
+# parasitics of changed nets from the incremental global router, which
+# crashed in its callback (grt::GlobalRouter::addDirtyNet from
+# dbITerm::disconnect, signal 11) on the database of the routing stage, and
+# stopped with RSZ-0074 when the router was started ahead of the repair.
+# Without wires the repair estimates changed nets from the placement. Every
+# net gets an estimate first, and the extraction then replaces it on every
+# net that existed when the block was routed, so only new nets keep it.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+puts "eco: wires of $removed nets removed"
+
+# The fill comes out so that new cells find room. It goes before the
+# estimate, because a change to the database after it stops the repair
+# (EST-0104, inconsistent parasitics state).
+remove_fillers
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_spef -corner $corner $spef
+
+# The parasitics are read ahead of the SDC, as sign-off reads them, so that
+# the SDC picks the same reference register.
 set ::clock_tree_built 1
 read_sdc $eco_sdc
 set_propagated_clock [all_clocks]
@@ -125,19 +158,7 @@ foreach inst [$block getInsts] {
     dict set master_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The global router follows the repair. Without it, the pin swaps of the
-# setup repair crashed in the router's callback (grt::GlobalRouter::addDirtyNet
-# from dbITerm::disconnect, signal 11) on the database of this flow's routing
-# stage, while the same repair had run on an earlier database.
-set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
-# The fill comes out so that new cells find room. The SS session also
-# repairs slew and capacitance on the extracted wires.
-remove_fillers
+# The SS session also repairs slew and capacitance on the extracted wires.
 if {$::env(ECO_SETUP)} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 \
@@ -166,7 +187,6 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
-global_route -end_incremental
 puts [format "eco: %s, %d cells new or resized" $corner [llength $changed]]
 
 set after_setup [sta::worst_slack_cmd max]
@@ -175,27 +195,16 @@ set after_hold  [sta::worst_slack_cmd min]
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# A session without routing leaves the old wires in place: the next session
-# extracts them, which is close for cells that were only resized or moved a
-# little, and leaves the few new nets without wire. The last session routes
-# the block again. The router here does not route changed nets alone: with
+# The router does not route changed nets alone on a routed database: with
 # the other nets' wires kept, it assigned tracks to every guide again and
-# stopped with 10,247 broken nets (trial on run clean-2). So every signal
-# wire comes out, the global route is made again, and the detailed route
-# starts from it.
+# stopped with 10,247 broken nets (trial on run clean-2). The last session
+# therefore routes the whole block again from a new global route.
 set markers "not routed"
 if {$::env(ECO_ROUTE)} {
-    set removed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr removed
-        }
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
     }
-    puts "eco: wires of $removed nets removed"
-
     tee -variable route_log {global_route -congestion_iterations 50 -verbose \
         -congestion_report_file $backend_out/${output}_congestion.rpt}
     if {![regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> overflow]} {
@@ -230,9 +239,8 @@ write_db $backend_out/$output.odb
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Slack after the repair counts the changed nets by their old wires and the
-# new ones without wire; the next session or the final stage extracts them
-# as routed.
+# Slack after the repair counts new nets by estimate; the final stage
+# extracts them as routed.
 set report [open $backend_out/$output.rpt w]
 puts $report [format "%-24s %s" "corner" $corner]
 puts $report [format "%-24s %s" "mode" $mode]
