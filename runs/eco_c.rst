@@ -64,7 +64,34 @@ The parasitics of sign-off's extraction and of the flow's own gave the same figu
 ECO sessions now read the parasitics ahead of the SDC, and their copy counts from the
 reference register's early and late arrival (173.2 and 199.2 ps at FF).
 
-4 Open
+4 Parasitics of changed nets
+============================
+
+With the wires in place, ``repair_timing`` takes the parasitics of the nets it changes from
+the incremental global router. In the first chain run of the new stage (on the routing
+stage's database of run full-3) the SS session crashed at its first pin swap:
+
+::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# odb::dbITerm::disconnect() in /usr/local/bin/openroad.bin
+     4# rsz::SwapPinsMove::swapPins(...)
+
+With ``global_route -start_incremental`` ahead of the repair it stopped instead with:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place7701/Y' and net
+    'net7701' at grid (21375, 122835): found route to 1 pins, expected 8
+
+The sessions now take every signal wire out before the repair, estimate every net from the
+placement and read the extraction over the estimates. On the clean-2 database at FF the
+worst hold was then -10.657 ps, as with the extraction alone, so the extraction replaces
+the estimate on every routed net. The fill has to come out before the estimate, or the
+repair stops with EST-0104 (inconsistent parasitics state).
+
+5 Open
 ======
 
 - The tree and routing stages still use the copy from the mean (``port_delays.tcl``), so
