@@ -36,10 +36,15 @@ ECO_HOLD_MARGIN_FF_PS   := 5
 ECO_HOLD_MARGIN_SS_PS   := 3
 ECO_ITERATIONS          := 1000
 
+VT_SETUP_MARGIN_PS      := 5
+VT_HOLD_MARGIN_PS       := 2
+VT_ITERATIONS           := 1000
+
 CTS_SETTINGS             = offset=$(CTS_SRAM_OFFSET_PS) trunks=$(CTS_TRUNKS) setup=$(CTS_SETUP_MARGIN_PS) tns=$(CTS_REPAIR_TNS) \
                            iterations=$(CTS_REPAIR_ITERATIONS) hold=$(HOLD_MARGIN_FF_PS),$(HOLD_MARGIN_SHIFT_PS),$(HOLD_MARGIN_SS_PS)
 ROUTE_SETTINGS           = adjustments=$(ROUTE_LAYER_ADJUSTMENTS) threads=$(BACKEND_THREADS) drt=$(ROUTE_DRT_ITERATIONS) \
                            setup=$(ROUTE_SETUP_MARGIN_PS) tns=$(ROUTE_REPAIR_TNS) iterations=$(ROUTE_REPAIR_ITERATIONS)
+VT_SETTINGS              = setup=$(VT_SETUP_MARGIN_PS) hold=$(VT_HOLD_MARGIN_PS) iterations=$(VT_ITERATIONS)
 ECO_SETTINGS             = setup=$(ECO_SETUP_MARGIN_PS) hold=$(ECO_HOLD_MARGIN_FF_PS),$(ECO_HOLD_MARGIN_SS_PS) \
                            iterations=$(ECO_ITERATIONS) $(ROUTE_SETTINGS)
 
@@ -65,9 +70,11 @@ CTS_INPUTS               = $(BACKEND_OUT)/3_scan.odb $(BACKEND_SCRIPTS)/cts.tcl 
                            $(BACKEND_VIEWS)
 ROUTE_INPUTS             = $(BACKEND_OUT)/4_cts.odb $(BACKEND_SCRIPTS)/route.tcl $(BACKEND_SCRIPTS)/port_delays.tcl \
                            $(BACKEND_FUNC_SDC) $(BACKEND_VIEWS)
-ECO_INPUTS               = $(BACKEND_OUT)/5_route.odb $(BACKEND_SCRIPTS)/eco.tcl \
+ECO_INPUTS               = $(BACKEND_OUT)/5_route.odb $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/reference_delays.tcl \
                            $(BACKEND_FUNC_SDC) $(BACKEND_SHIFT_SDC) $(BACKEND_VIEWS) $(BACKEND_PLATFORM)/rcx_patterns.rules
-FINAL_INPUTS             = $(BACKEND_OUT)/5_eco.odb $(BACKEND_SCRIPTS)/final.tcl $(BACKEND_FUNC_SDC) \
+VT_INPUTS                = $(BACKEND_OUT)/5_eco.odb $(BACKEND_SCRIPTS)/eco_vt.tcl $(BACKEND_SCRIPTS)/reference_delays.tcl \
+                           $(BACKEND_FUNC_SDC) $(BACKEND_VIEWS) $(BACKEND_PLATFORM)/rcx_patterns.rules
+FINAL_INPUTS             = $(BACKEND_OUT)/5_vt.odb $(BACKEND_OUT)/5_eco_ff_drc.rpt $(BACKEND_SCRIPTS)/final.tcl $(BACKEND_FUNC_SDC) \
                            $(BACKEND_VIEWS) $(BACKEND_KIT_SOURCES) $(BACKEND_PLATFORM)/KLayout/asap7.lyt \
                            $(BACKEND_PLATFORM)/rcx_patterns.rules $(FLOW_HOME)/util/def2stream.py
 VIEWS_INPUTS             = $(BACKEND_OUT)/6_final.odb $(BACKEND_OUT)/6_final.gds $(BACKEND_SCRIPTS)/views.tcl \
@@ -90,7 +97,7 @@ define backend_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: scan cts route eco final views backend-stamp-force
+.PHONY: scan cts route eco vt final views backend-stamp-force
 
 backend-stamp-force:
 
@@ -106,7 +113,10 @@ $(BACKEND_OUT)/stamps/5_route: $(BACKEND_OUT)/4_cts.odb backend-stamp-force
 $(BACKEND_OUT)/stamps/5_eco: $(BACKEND_OUT)/5_route.odb backend-stamp-force
 	$(call backend_stamp,$(ECO_INPUTS),$(ECO_SETTINGS),openroad -version)
 
-$(BACKEND_OUT)/stamps/6_final: $(BACKEND_OUT)/5_eco.odb $(BACKEND_KIT) backend-stamp-force
+$(BACKEND_OUT)/stamps/5_vt: $(BACKEND_OUT)/5_eco.odb backend-stamp-force
+	$(call backend_stamp,$(VT_INPUTS),$(VT_SETTINGS),openroad -version)
+
+$(BACKEND_OUT)/stamps/6_final: $(BACKEND_OUT)/5_vt.odb $(BACKEND_KIT) backend-stamp-force
 	$(call backend_stamp,$(FINAL_INPUTS),,openroad -version && klayout -v)
 
 $(BACKEND_OUT)/stamps/views: $(BACKEND_OUT)/6_final.odb backend-stamp-force
@@ -135,6 +145,7 @@ scan: $(BACKEND_OUT)/3_scan.odb
 cts: $(BACKEND_OUT)/4_cts.odb
 route: $(BACKEND_OUT)/5_route.odb
 eco: $(BACKEND_OUT)/5_eco.odb
+vt: $(BACKEND_OUT)/5_vt.odb
 final: $(BACKEND_OUT)/6_final.odb
 views: $(VIEWS_OUT)/wcb_TT.lib
 
@@ -190,6 +201,22 @@ $(BACKEND_OUT)/5_eco.odb: $(BACKEND_OUT)/stamps/5_eco
 	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_FF_PS) ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco_ff ECO_SPEF=5_eco_ss.spef \
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_ff.log $(BACKEND_SCRIPTS)/eco.tcl
 	cp $(BACKEND_OUT)/5_eco_ff.odb $@
+
+# Vt swaps
+# Flavour swaps need no new routing. SS swaps for setup, FF for hold, and a
+# third session makes both in the routed database.
+VT_ENV                   = VT_SETUP_MARGIN_PS=$(VT_SETUP_MARGIN_PS) VT_HOLD_MARGIN_PS=$(VT_HOLD_MARGIN_PS) \
+                           VT_ITERATIONS=$(VT_ITERATIONS) VT_INPUT=5_eco
+
+$(BACKEND_OUT)/5_vt.odb: $(BACKEND_OUT)/stamps/5_vt
+	@mkdir -p $(BACKEND_OUT)/logs
+	rm -f $@ $(BACKEND_OUT)/5_vt_ss.tsv $(BACKEND_OUT)/5_vt_ff.tsv
+	env $(BACKEND_ENV) $(VT_ENV) VT_APPLY=0 VT_CORNER=ss VT_SETUP=1 VT_HOLD=0 VT_TABLES= VT_OUTPUT=5_vt_ss \
+	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_vt_ss.log $(BACKEND_SCRIPTS)/eco_vt.tcl
+	env $(BACKEND_ENV) $(VT_ENV) VT_APPLY=0 VT_CORNER=ff VT_SETUP=0 VT_HOLD=1 VT_TABLES=5_vt_ss.tsv VT_OUTPUT=5_vt_ff \
+	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_vt_ff.log $(BACKEND_SCRIPTS)/eco_vt.tcl
+	env $(BACKEND_ENV) $(VT_ENV) VT_APPLY=1 VT_TABLES="5_vt_ss.tsv 5_vt_ff.tsv" VT_OUTPUT=5_vt \
+	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_vt.log $(BACKEND_SCRIPTS)/eco_vt.tcl
 
 $(BACKEND_OUT)/6_final.odb: $(BACKEND_OUT)/stamps/6_final
 	@mkdir -p $(BACKEND_OUT)/logs
