@@ -20,6 +20,8 @@ place-d    4aa5404     placement       -37.8      -4.39         n/a     0       
 route-b2   8226b3c     GDS, views      -122.0     -18.6         -36.3   0         0      8,365.0     64,110
 clean-1    080a5d8     sign-off        -23.1      -0.51         -22.2   0         0      8,185.9     61,230
 clean-2    9f6b9be     sign-off        -26.8      -1.02         -24.9   0         34     8,209.9     61,548
+full-3a    0bf3cab     sign-off        -42.1      -0.78         -0.6    0         3      8,286.9     62,668
+full-3b    dc5b4ee     sign-off        -21.0      -0.40         +2.3    0         0      8,286.9     62,668
 =========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
 
 The RTL runs of the testbench, the sign-off checks and the project's own checks are
@@ -50,6 +52,14 @@ clean-1       080a5d8     make signoff from a clean checkout    SIGNOFF FAIL: ir
 clean-2       9f6b9be     make signoff from a clean checkout    SIGNOFF FAIL: routing, ir, slack, electrical, record;
                                                                 own IR check passes (2.42 %), own clock report
                                                                 fails (354.4 ps insertion)
+eco-c         0bf3cab     ECO sessions on clean-2's routing     copy from the reference register reproduces
+                                                                sign-off's -10.7 ps hold at FF; changed nets
+                                                                alone cannot be rerouted (10,247 breaks)
+full-3a       0bf3cab     make signoff, ECO in the chain        SIGNOFF FAIL: routing, lvs, electrical, record;
+                                                                open ir, slack; own IR check fails (4.03 %)
+full-3b       dc5b4ee     make signoff from the Vt stage        SIGNOFF FAIL: routing, slack, electrical, record
+                                                                (routing and electrical on stale pending rows
+                                                                only); open ir; own IR check fails (4.03 %)
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final
@@ -73,6 +83,9 @@ The records below give the cause and the fix of each deciding run.
 - ``eco_b2.rst``: the ECO sessions tried on the routed database of run route-b2.
 - ``clean_1.rst``: the first ``make signoff`` from a clean checkout.
 - ``clean_2.rst``: ``make signoff`` with the root buffer, trunk bands and wider straps.
+- ``eco_c.rst``: ECO trials on the routed database of clean-2.
+- ``full_3.rst``: ``make signoff`` with the ECO and Vt stages, three-cut rail stacks and tie
+  cells; layout picture ``full_3.png`` (``scripts/layout_picture.tcl``).
 
 3 Bench figures
 ===============
