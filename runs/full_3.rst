@@ -28,7 +28,8 @@ In full-3b, routing and electrical failed only on rows of the pending list that 
 fail (the M3 spacing markers and the slew of the tie net), and slack on the setup miss and
 the stale hold row. Those rows are now out of the list. Record failed because
 ``runs/signoff.csv`` held the figures of run clean-2; it was written again afterwards by
-``signoff run --only ... --record`` on the same build.
+``signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions,goals
+--record`` on the full-3b build (22 figures).
 
 2 Changes
 =========

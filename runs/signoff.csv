@@ -6,18 +6,18 @@ wcb,bench_random_line_cycles,12.06
 wcb,bench_sets_per_bank,8
 wcb,bench_snoop_to_data_cycles,5
 wcb,bench_snoop_to_response_cycles,3
-wcb,cell_area_um2,8209.91
+wcb,cell_area_um2,8286.92
 wcb,core_area_um2,22025.4
 wcb,die_area_um2,23352.3
 wcb,excepted_endpoints,20
 wcb,exceptions,8
 wcb,full_line_cycles_at_16_sets,4.11
-wcb,hold_slack_ns,-0.02491
+wcb,hold_slack_ns,0.002301
 wcb,max_delays_ns,1
 wcb,partial_line_cycles_at_16_sets,8.68
 wcb,period_ns,1
-wcb,power_mw,141.751
-wcb,setup_slack_ns,-0.026843
+wcb,power_mw,141.73
+wcb,setup_slack_ns,-0.021014
 wcb,synth_cells,51927
 wcb,timed_endpoints,37701
-wcb,wire_length_um,569136
+wcb,wire_length_um,565647
