@@ -38,7 +38,7 @@ ECO_ITERATIONS          := 1000
 
 VT_SETUP_MARGIN_PS      := 5
 VT_HOLD_MARGIN_PS       := 2
-VT_ITERATIONS           := 1000
+VT_ITERATIONS           := 60
 
 CTS_SETTINGS             = offset=$(CTS_SRAM_OFFSET_PS) trunks=$(CTS_TRUNKS) setup=$(CTS_SETUP_MARGIN_PS) tns=$(CTS_REPAIR_TNS) \
                            iterations=$(CTS_REPAIR_ITERATIONS) hold=$(HOLD_MARGIN_FF_PS),$(HOLD_MARGIN_SHIFT_PS),$(HOLD_MARGIN_SS_PS)
@@ -203,19 +203,24 @@ $(BACKEND_OUT)/5_eco.odb: $(BACKEND_OUT)/stamps/5_eco
 	cp $(BACKEND_OUT)/5_eco_ff.odb $@
 
 # Vt swaps
-# Flavour swaps need no new routing. SS swaps for setup, FF for hold, and a
-# third session makes both in the routed database.
+# Flavour swaps need no new routing. SS swaps for setup, FF for hold, SS
+# once more for setup with the hold swaps kept, and a last session makes
+# them all in the routed database. All read one extraction (5_vt.spef).
 VT_ENV                   = VT_SETUP_MARGIN_PS=$(VT_SETUP_MARGIN_PS) VT_HOLD_MARGIN_PS=$(VT_HOLD_MARGIN_PS) \
-                           VT_ITERATIONS=$(VT_ITERATIONS) VT_INPUT=5_eco
+                           VT_ITERATIONS=$(VT_ITERATIONS) VT_INPUT=5_eco VT_SPEF=5_vt
 
 $(BACKEND_OUT)/5_vt.odb: $(BACKEND_OUT)/stamps/5_vt
 	@mkdir -p $(BACKEND_OUT)/logs
-	rm -f $@ $(BACKEND_OUT)/5_vt_ss.tsv $(BACKEND_OUT)/5_vt_ff.tsv
-	env $(BACKEND_ENV) $(VT_ENV) VT_APPLY=0 VT_CORNER=ss VT_SETUP=1 VT_HOLD=0 VT_TABLES= VT_OUTPUT=5_vt_ss \
-	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_vt_ss.log $(BACKEND_SCRIPTS)/eco_vt.tcl
-	env $(BACKEND_ENV) $(VT_ENV) VT_APPLY=0 VT_CORNER=ff VT_SETUP=0 VT_HOLD=1 VT_TABLES=5_vt_ss.tsv VT_OUTPUT=5_vt_ff \
+	rm -f $@ $(BACKEND_OUT)/5_vt.spef $(BACKEND_OUT)/5_vt_ss.tsv $(BACKEND_OUT)/5_vt_ff.tsv $(BACKEND_OUT)/5_vt_ss2.tsv
+	env $(BACKEND_ENV) $(VT_ENV) VT_APPLY=0 VT_CORNER=ss VT_SETUP=1 VT_HOLD=0 VT_TABLES= VT_PROTECT= \
+	    VT_OUTPUT=5_vt_ss $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_vt_ss.log $(BACKEND_SCRIPTS)/eco_vt.tcl
+	env $(BACKEND_ENV) $(VT_ENV) VT_APPLY=0 VT_CORNER=ff VT_SETUP=0 VT_HOLD=1 VT_TABLES=5_vt_ss.tsv \
+	    VT_PROTECT=5_vt_ss.tsv VT_OUTPUT=5_vt_ff \
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_vt_ff.log $(BACKEND_SCRIPTS)/eco_vt.tcl
-	env $(BACKEND_ENV) $(VT_ENV) VT_APPLY=1 VT_TABLES="5_vt_ss.tsv 5_vt_ff.tsv" VT_OUTPUT=5_vt \
+	env $(BACKEND_ENV) $(VT_ENV) VT_APPLY=0 VT_CORNER=ss VT_SETUP=1 VT_HOLD=0 VT_TABLES="5_vt_ss.tsv 5_vt_ff.tsv" \
+	    VT_PROTECT=5_vt_ff.tsv VT_OUTPUT=5_vt_ss2 \
+	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_vt_ss2.log $(BACKEND_SCRIPTS)/eco_vt.tcl
+	env $(BACKEND_ENV) $(VT_ENV) VT_APPLY=1 VT_TABLES="5_vt_ss.tsv 5_vt_ff.tsv 5_vt_ss2.tsv" VT_OUTPUT=5_vt \
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_vt.log $(BACKEND_SCRIPTS)/eco_vt.tcl
 
 $(BACKEND_OUT)/6_final.odb: $(BACKEND_OUT)/stamps/6_final

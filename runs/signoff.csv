@@ -17,7 +17,7 @@ wcb,max_delays_ns,1
 wcb,partial_line_cycles_at_16_sets,8.68
 wcb,period_ns,1
 wcb,power_mw,141.73
-wcb,setup_slack_ns,-0.021014
+wcb,setup_slack_ns,0.005431
 wcb,synth_cells,51927
 wcb,timed_endpoints,37701
 wcb,wire_length_um,565647

@@ -88,21 +88,20 @@ foreach table $::env(VT_TABLES) {
     apply_swaps $block [read_swaps $backend_out/$table]
 }
 
-# Parasitics as in eco.tcl: wires out in this session only, every net
-# estimated, and the extraction of the routed database over the estimate.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $backend_out/$output.spef
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+# Parasitics: the extraction of the routed database, read as it is. No
+# wire is taken out and nothing is estimated, so that a swap keeps the
+# extracted values of its nets. In run full-3 this stage ran repair_timing
+# over a placement estimate; the resizer estimated again every net that it
+# touched, judged +5.0 ps, and the extraction of the same database gave
+# -21.0 ps. The first session extracts and writes VT_SPEF; the later ones
+# read it, since a swap changes no wire.
+set spef $backend_out/$::env(VT_SPEF).spef
+if {![file exists $spef]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
 }
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-read_spef -corner $corner $backend_out/$output.spef
+read_spef -corner $corner $spef
 
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -113,9 +112,19 @@ read_sdc $backend_out/$output.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_enable]
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DHL* DLL*}
-set_dont_touch [get_cells {u_clock_reset.*_mux.* u_clock_reset.u_ctl_out_buffer
-    u_clock_reset.u_divider.u_clock_buffer u_clock_reset.u_divider.u_hold}]
+# Cells that an earlier session swapped the other way are left alone, so
+# that setup and hold swaps don't undo each other.
+set protected [dict create]
+foreach table $::env(VT_PROTECT) {
+    foreach {name master} [read_swaps $backend_out/$table] {
+        dict set protected $name 1
+    }
+}
+set dont_touch [dict create]
+foreach inst [get_cells {u_clock_reset.*_mux.* u_clock_reset.u_ctl_out_buffer
+    u_clock_reset.u_divider.u_clock_buffer u_clock_reset.u_divider.u_hold}] {
+    dict set dont_touch [get_full_name $inst] 1
+}
 
 set before_setup [sta::worst_slack_cmd max]
 set before_hold  [sta::worst_slack_cmd min]
@@ -127,15 +136,71 @@ foreach inst [$block getInsts] {
     dict set master_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# A cell that may take the flavour next along the given order: a
+# combinational standard cell off the clock network, neither protected nor
+# dont-touch.
+proc next_flavour {block name order} {
+    global protected dont_touch
+    if {[dict exists $protected $name] || [dict exists $dont_touch $name]} { return "" }
+    if {[string match {clk*} $name] || [string match {clock_*} $name]} { return "" }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { return "" }
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master getType] ne "CORE"} { return "" }
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} { return "" }
+    if {![dict exists $order $flavour]} { return "" }
+    set target [flavourless [$master getName]]_ASAP7_75t_[dict get $order $flavour]
+    if {[[ord::get_db] findMaster $target] eq "NULL"} { return "" }
+    return $target
+}
+
+# The cells of a path with the delay of each, from the arrival at its
+# output less the arrival at the pin before it.
+proc path_cell_delays {end} {
+    set delays {}
+    set previous ""
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne "" && $previous ne "" && [get_property $pin direction] eq "output"} {
+            lappend delays [get_full_name $cell] [expr {$arrival - $previous}]
+        }
+        set previous $arrival
+    }
+    return $delays
+}
+
 # ----------------------------------------------------------------------------
 # Setup at SS
 # ----------------------------------------------------------------------------
-# The repair may only swap flavours. Any other change it makes (a size or a
-# buffer) is undone or refused below.
+# Along each path that misses the margin, the cell with the largest delay
+# that has a faster flavour (RVT to LVT to SLVT) is swapped, one cell a
+# path a round, until no path misses or none has such a cell left.
+set faster {R L L SL}
 if {$::env(VT_SETUP)} {
-    repair_timing -setup -setup_margin $::env(VT_SETUP_MARGIN_PS) -repair_tns 100 \
-        -max_iterations $::env(VT_ITERATIONS) -skip_pin_swap -skip_gate_cloning \
-        -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+    set margin [expr {$::env(VT_SETUP_MARGIN_PS) * 1e-12}]
+    for {set round 0} {$round < $::env(VT_ITERATIONS)} {incr round} {
+        set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max [sta::time_sta_ui $margin]]
+        if {[llength $ends] == 0} break
+        set swapped_now [dict create]
+        foreach end $ends {
+            set best ""
+            set best_delay -1
+            foreach {name delay} [path_cell_delays $end] {
+                if {[dict exists $swapped_now $name]} { set best ""; break }
+                if {[next_flavour $block $name $faster] eq ""} continue
+                if {$delay > $best_delay} { set best $name; set best_delay $delay }
+            }
+            if {$best eq ""} continue
+            replace_cell $best [next_flavour $block $best $faster]
+            dict set swapped_now $best 1
+        }
+        puts [format "vt: setup round %d, %d paths under the margin, %d swaps, WNS %s ps" $round \
+            [llength $ends] [dict size $swapped_now] [sta::format_time [sta::worst_slack_cmd max] 3]]
+        if {[dict size $swapped_now] == 0} break
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -154,20 +219,13 @@ if {$::env(VT_HOLD)} {
         foreach end $ends {
             set cells {}
             foreach point [get_property $end points] {
-                set pin [get_property $point pin]
-                set cell [get_cells -of_objects $pin]
+                set cell [get_cells -quiet -of_objects [get_property $point pin]]
                 if {$cell eq ""} continue
                 lappend cells [get_full_name $cell]
             }
             foreach name [lreverse $cells] {
-                set inst [$block findInst $name]
-                if {$inst eq "NULL"} continue
-                set master [[$inst getMaster] getName]
-                if {[[$inst getMaster] isSequential] || [string match {clk*} $name]} continue
-                if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} continue
-                if {![dict exists $slower $flavour] || [dict get $slower $flavour] eq $flavour} continue
-                set target [flavourless $master]_ASAP7_75t_[dict get $slower $flavour]
-                if {[[ord::get_db] findMaster $target] eq "NULL"} continue
+                set target [next_flavour $block $name $slower]
+                if {$target eq ""} continue
                 replace_cell $name $target
                 break
             }
@@ -198,6 +256,20 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 close $table
+
+set after_setup [sta::worst_slack_cmd max]
+set after_hold  [sta::worst_slack_cmd min]
+
+# The same slack must come from a fresh read of the extraction: a swap
+# that had lost its nets' extracted values would show here.
+read_spef -corner $corner $spef
+set again_setup [sta::worst_slack_cmd max]
+set again_hold  [sta::worst_slack_cmd min]
+if {abs($again_setup - $after_setup) > 0.1e-12 || abs($again_hold - $after_hold) > 0.1e-12} {
+    error [format "vt: slack moved on reading the extraction again, setup %s to %s, hold %s to %s ps" \
+        [sta::format_time $after_setup 3] [sta::format_time $again_setup 3] \
+        [sta::format_time $after_hold 3] [sta::format_time $again_hold 3]]
+}
 
 set report [open $backend_out/$output.rpt w]
 puts $report [format "%-24s %s" "corner" $corner]
