@@ -22,7 +22,7 @@ clean-1    080a5d8     sign-off        -23.1      -0.51         -22.2   0       
 clean-2    9f6b9be     sign-off        -26.8      -1.02         -24.9   0         34     8,209.9     61,548
 full-3a    0bf3cab     sign-off        -42.1      -0.78         -0.6    0         3      8,286.9     62,668
 full-3b    dc5b4ee     sign-off        -21.0      -0.40         +2.3    0         0      8,286.9     62,668
-full-3c    (below)     sign-off        +5.4       0             +2.3    0         0      8,286.9     62,668
+full-3c    449a03e     sign-off        +5.4       0             +2.3    0         0      8,286.9     62,668
 =========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
 
 The RTL runs of the testbench, the sign-off checks and the project's own checks are
@@ -61,9 +61,11 @@ full-3a       0bf3cab     make signoff, ECO in the chain        SIGNOFF FAIL: ro
 full-3b       dc5b4ee     make signoff from the Vt stage        SIGNOFF FAIL: routing, slack, electrical, record
                                                                 (routing and electrical on stale pending rows
                                                                 only); open ir; own IR check fails (4.03 %)
-full-3c       Vt commit   make signoff from the Vt stage,       SIGNOFF FAIL: slack, record (stale pending row
+full-3c       449a03e     make signoff from the Vt stage,       SIGNOFF FAIL: slack, record (stale pending row
                           own path walk on the extraction       and recorded figure only); open ir; own IR
                                                                 check fails (4.03 %)
+ir-cuts       449a03e     own IR check on full-3's placement    4.0 to 4.7 % with two M4-M5 via definitions,
+                          with eight grid variants              2.4 to 2.6 % with one
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final
@@ -90,6 +92,7 @@ The records below give the cause and the fix of each deciding run.
 - ``eco_c.rst``: ECO trials on the routed database of clean-2.
 - ``full_3.rst``: ``make signoff`` with the ECO and Vt stages, three-cut rail stacks and tie
   cells; layout picture ``full_3.png`` (``scripts/layout_picture.tcl``).
+- ``ir_cuts.rst``: the static drop of grids that differ only in the cuts of the M4-M5 vias.
 
 3 Bench figures
 ===============

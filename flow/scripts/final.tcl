@@ -28,12 +28,13 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 
 # ----------------------------------------------------------------------------
-# Rail vias under router shorts
+# Rail vias under router markers
 # ----------------------------------------------------------------------------
-# The router can leave a signal wire on M3 through the M3 pads of a rail via
-# stack, which it reports as a short to VDD or VSS (three in run full-3,
-# after six passes). The stack's M2-M3 and M3-M4 vias at each such marker
-# are taken out. The rail keeps its vias at every other strap, 5.4 um away.
+# The router can leave a signal wire on M3 through or beside the M3 pads of
+# a rail via stack, which it reports as a short or a spacing marker to VDD
+# or VSS (three shorts in run full-3, after six passes). The stack's M2-M3
+# and M3-M4 vias at each such marker are taken out. The rail keeps its vias
+# at every other strap, 5.4 um away.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set drc [open $backend_out/5_eco_ff_drc.rpt]
@@ -41,9 +42,9 @@ set drc_text [read $drc]
 close $drc
 set removed_vias 0
 foreach {marker type sources x0 y0 x1 y1 layer} [regexp -all -inline \
-        {violation type: (\w+)\s+srcs: ([^\n]*)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\w+)} \
+        {violation type: ([^\n]+?)\s+srcs: ([^\n]*)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\w+)} \
         $drc_text] {
-    if {$type ne "Short" || $layer ne "M3"} continue
+    if {$layer ne "M3"} continue
     set box_of_marker [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
     lassign $box_of_marker mx0 my0 mx1 my1
@@ -61,7 +62,7 @@ foreach {marker type sources x0 y0 x1 y1 layer} [regexp -all -inline \
         }
     }
 }
-puts "final: $removed_vias rail vias taken out under router shorts"
+puts "final: $removed_vias rail vias taken out under router markers"
 
 # ----------------------------------------------------------------------------
 # Database, DEF and netlist

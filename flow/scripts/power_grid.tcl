@@ -43,7 +43,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The core M5 straps cross each macro and drop onto its M4 supply pins.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_64x64 \
     -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid macros -layers {M4 M5}
+# The macro vias take three cuts as well, so that M4 to M5 has one via
+# definition. With two (three cuts at the rails, eight at the macros), the
+# static drop solver read 4.03% where one definition of either size reads
+# 2.4 to 2.6% (run ir-cuts).
+add_pdn_connect -grid macros -layers {M4 M5} -max_columns 3
 
 # Macro rows
 # M6 is the only east-west layer over a macro, so no M6 strap crosses a macro
