@@ -22,12 +22,13 @@ package wcb_bench_pkg;
   localparam int REQUEST_EVICT  = 3;
 
   // host message kinds
-  localparam int MESSAGE_SNOOP    = 0;
-  localparam int MESSAGE_GO       = 1;
-  localparam int MESSAGE_PULL     = 2;
-  localparam int MESSAGE_FILL     = 3;
-  localparam int MESSAGE_RAW_RSP  = 4;
-  localparam int MESSAGE_RAW_DATA = 5;
+  localparam int MESSAGE_SNOOP     = 0;
+  localparam int MESSAGE_GO        = 1;
+  localparam int MESSAGE_PULL      = 2;
+  localparam int MESSAGE_FILL      = 3;
+  localparam int MESSAGE_RAW_RSP   = 4;
+  localparam int MESSAGE_RAW_DATA  = 5;
+  localparam int MESSAGE_LATE_FILL = 6;
 
   // channel numbers, d2h and h2d
   localparam int CHANNEL_REQ  = 0;
@@ -138,6 +139,9 @@ package wcb_bench_pkg;
     int        last_opcode;
     int        go_extra;
     int        fill_extra;
+    int        fill_after_go;
+    bit        late_fill;
+    longint    fill_edge;
 
     function new(bit [29:0] a);
       address          = a;
@@ -169,6 +173,9 @@ package wcb_bench_pkg;
       last_opcode      = -1;
       go_extra         = 0;
       fill_extra       = 0;
+      fill_after_go    = 0;
+      late_fill        = 0;
+      fill_edge        = 0;
     endfunction
   endclass
 

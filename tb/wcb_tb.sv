@@ -528,6 +528,8 @@ module wcb_tb;
       return;
     end
     if (line.pending.size() == 0) fail($sformatf("ownership request for line %h, which holds no accepted beat", a));
+    if (line.late_fill && (!line.fill_sent || e <= line.fill_edge))
+      fail($sformatf("request for line %h before the fill of its previous RdOwn, which followed the GO", a));
     if (cqid_owner.exists(cqid) && cqid_owner[cqid] != a) begin
       if (lines[cqid_owner[cqid]].snoops_open == 0)
         fail($sformatf("request for line %h uses CQID %h of line %h in flight", a, cqid, cqid_owner[cqid]));
@@ -547,10 +549,20 @@ module wcb_tb;
     line.go_sent      = 0;
     line.pull_sent    = 0;
     line.drain        = 0;
+    line.late_fill    = opcode == OPCODE_RDOWN && line.fill_after_go > 0;
     rt = round_trip_of(line);
     line.go_due = e + rt + line.go_extra;
 
-    if (opcode == OPCODE_RDOWN) begin
+    // The GO goes out on its own and the fill follows it, outside the host contract.
+    if (line.late_fill) begin
+      m = blank_message(MESSAGE_GO, line.go_due, a);
+      m.cqid = cqid;
+      push_message(CHANNEL_HRSP, m);
+      m = blank_message(MESSAGE_LATE_FILL, line.go_due + line.fill_after_go, a);
+      m.cqid    = cqid;
+      m.payload = memory_of(a);
+      push_message(CHANNEL_FILL, m);
+    end else if (opcode == OPCODE_RDOWN) begin
       m = blank_message(MESSAGE_FILL, e + rt + line.fill_extra - ((line.fill_lead >= 0) ? line.fill_lead :
                                                 (fill_lead >= 0) ? fill_lead : rand_range(0, 3)), a);
       m.cqid = cqid;
@@ -560,8 +572,9 @@ module wcb_tb;
       m.cqid = cqid;
       push_message(CHANNEL_HRSP, m);
     end
-    line.go_extra   = 0;
-    line.fill_extra = 0;
+    line.go_extra      = 0;
+    line.fill_extra    = 0;
+    line.fill_after_go = 0;
     early_anchors(a, line.go_due, m.due);
     host_event((opcode == OPCODE_RDOWN) ? "rdown" : "itomwr", a, e);
 
@@ -644,6 +657,8 @@ module wcb_tb;
         fail($sformatf("RspIFwdM from draining line %h", snoop.address));
       else if (!(snoop.owned_at || snoop.evict_at || snoop.maybe_at || line.owned || line.request == REQUEST_EVICT))
         fail($sformatf("RspIFwdM for line %h, which the device does not own", snoop.address));
+      if (line.late_fill && (!line.fill_sent || e <= line.fill_edge))
+        fail($sformatf("RspIFwdM for line %h before its fill, which followed the GO", snoop.address));
       count_forward++;
       line.forwards_seen++;
       if (line.owned_maybe) begin
@@ -794,11 +809,18 @@ module wcb_tb;
       if (m.kind == MESSAGE_FILL) begin
         line = line_of(m.address);
         line.fill_sent   = 1;
+        line.fill_edge   = n;
         h2d_data_payload = memory_of(m.address);
         host_event("fill", m.address, n);
         go = blank_message(MESSAGE_GO, (line.go_due > n) ? line.go_due : n, m.address);
         go.cqid = m.cqid;
         push_message(CHANNEL_HRSP, go);
+      end else if (m.kind == MESSAGE_LATE_FILL) begin
+        line = line_of(m.address);
+        line.fill_sent   = 1;
+        line.fill_edge   = n;
+        h2d_data_payload = m.payload;
+        host_event("fill", m.address, n);
       end else h2d_data_payload = m.payload;
     end
 
@@ -1887,11 +1909,49 @@ module wcb_tb;
     end
   endtask
 
+  // Four lines of one bank and set whose GO leads the fill by four cycles, snooped
+  // while the fill is outstanding. A line holding the token must wait for its fill and
+  // forward the merged line. A line behind an older open line replays, and its next
+  // RdOwn must follow the fill.
+  task automatic late_fill_set_case(bit [4:0] prefix);
+    bit [29:0] a [4];
+    bit [29:0] older [4];
+    int        forwards;
+    int        requests;
+
+    // The older lines take another set, so that each line of this set allocates at once.
+    for (int behind = 0; behind <= 1; behind++) begin
+      for (int offset = 0; offset <= 2 - behind; offset++) begin
+        set_lines(prefix ^ 5'h1, older);
+        set_lines(prefix, a);
+        for (int w = 0; w < 4; w++) begin
+          if (behind) begin
+            line_of(older[w]).round_trip = round_trip + 60;
+            send_beat(older[w], partial_mask(), 4'(w));
+          end
+          line_of(a[w]).round_trip    = round_trip + 12 * w;
+          line_of(a[w]).fill_after_go = 4;
+          snoop_hook[a[w]]            = offset;
+          snoop_hook_write[a[w]]      = 1;
+          send_beat(a[w], partial_mask(), 4'(w));
+        end
+        wait_quiet(800, $sformatf("lines of entry %h with a late fill, snooped at GO + %0d", prefix, offset));
+
+        forwards = behind ? 0 : 1;
+        requests = behind ? 2 : 1;
+        for (int w = 0; w < 4; w++)
+          if (lines[a[w]].forwards_seen != forwards || lines[a[w]].requests_seen != requests)
+            fail($sformatf("line %h of entry %h with a late fill (behind %0d) snooped at GO + %0d: %0d forwards, %0d requests",
+                           a[w], prefix, behind, offset, lines[a[w]].forwards_seen, lines[a[w]].requests_seen));
+      end
+    end
+  endtask
+
   task automatic test_snoops();
     bit [29:0] a;
     int        span;
     LineRecord line;
-    watchdog_limit   = 40000;
+    watchdog_limit   = 50000;
     round_trip       = 24;
     evict_round_trip = 24;
     power_on();
@@ -1957,6 +2017,10 @@ module wcb_tb;
     // forwarding snoops in every bank and set
     for (int bank = 0; bank < 2; bank++)
       for (int set = 0; set < sets; set++) set_snoop_case(prefix_of(bank, set));
+
+    // snoops between a GO and a late fill in every bank and set
+    for (int bank = 0; bank < 2; bank++)
+      for (int set = 0; set < sets; set++) late_fill_set_case(prefix_of(bank, set));
 
     // two snoops to one line in consecutive cycles
     a = next_case_address();
