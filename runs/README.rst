@@ -23,6 +23,7 @@ clean-2    9f6b9be     sign-off        -26.8      -1.02         -24.9   0       
 full-3a    0bf3cab     sign-off        -42.1      -0.78         -0.6    0         3      8,286.9     62,668
 full-3b    dc5b4ee     sign-off        -21.0      -0.40         +2.3    0         0      8,286.9     62,668
 full-3c    449a03e     sign-off        +5.4       0             +2.3    0         0      8,286.9     62,668
+full-4     0a1b733     sign-off        +5.1       0             +2.4    0         0      8,286.9     62,668
 =========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
 
 The RTL runs of the testbench, the sign-off checks and the project's own checks are
@@ -66,6 +67,8 @@ full-3c       449a03e     make signoff from the Vt stage,       SIGNOFF FAIL: sl
                                                                 check fails (4.03 %)
 ir-cuts       449a03e     own IR check on full-3's placement    4.0 to 4.7 % with two M4-M5 via definitions,
                           with eight grid variants              2.4 to 2.6 % with one
+full-4        0a1b733     make signoff from the floorplan       SIGNOFF OPEN: ir only (pending, tool); every own
+                                                                check passes, own IR 2.57 % and 2.49 %
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final
@@ -92,6 +95,8 @@ The records below give the cause and the fix of each deciding run.
 - ``eco_c.rst``: ECO trials on the routed database of clean-2.
 - ``full_3.rst``: ``make signoff`` with the ECO and Vt stages, three-cut rail stacks and tie
   cells; layout picture ``full_3.png`` (``scripts/layout_picture.tcl``).
+- ``full_4.rst``: ``make signoff`` with one M4-M5 via definition and the Vt path walk;
+  layout picture ``full_4.png``.
 - ``ir_cuts.rst``: the static drop of grids that differ only in the cuts of the M4-M5 vias.
 
 3 Bench figures

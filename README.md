@@ -9,17 +9,17 @@ host snoops within a fixed latency. An AXI4-Lite slave on the north edge holds t
 configuration, status and counters. The block is hardened flat in ASAP7 at 1.0 GHz, with
 `clk_core`, a divided `clk_ctl` and `clk_scan`, in the modes `func` and `shift`.
 
-![Routed block, M1 to M7, run full-3](runs/full_3.png)
+![Routed block, M1 to M7, run full-4](runs/full_4.png)
 
 The block is **not signed off**. It is placed, routed and streamed at full size (8 sets
-per bank, 62,668 placed cells), and `make signoff` has run through every stage (run full-3,
-commit dc5b4ee; runs clean-1 and clean-2 ran from a clean checkout). DRC, LVS, routing,
-the electrical limits, hold at every corner in both modes, equivalence, the RTL proof, the
-bench on both netlists, coverage, mutants, crossings, structure and the clock checks pass.
-Setup misses by 21 ps at SS on 56 endpoints. The static drop is 4.0% at the specification's
-SRAM power by the project's own check, and 19.4% with the sign-off check's SRAM power. Every
-miss is listed with its cause in `signoff/pending`. The RTL is frozen. The figures below
-name their run (see `runs/README.rst`).
+per bank, 62,668 placed cells), and `make signoff` has run through every stage (run full-4,
+commit 0a1b733; runs clean-1 and clean-2 ran from a clean checkout). The verdict is
+SIGNOFF OPEN: every check of the command passes but the static IR drop, which stays open
+because the command adds the specification's 1.2 mW per SRAM to the SRAM view's own
+5.45 mW and judges 12.6% at 6.6 mW per SRAM. The project's own IR check at 1.2 mW per SRAM
+reads 2.57% and passes, as do all its other own checks. Setup at SS has 5.1 ps and hold at
+FF 2.4 ps. The open item is listed with its cause in `signoff/pending`. The RTL is frozen.
+The figures below name their run (see `runs/README.rst`).
 
 ## Targets and results
 
@@ -27,32 +27,36 @@ The specification's targets are compared below with the latest measured result.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS with 5% OCV | WNS -21.0 ps, 56 endpoints, routed and extracted | full-3 |
-| hold | met at SS and FF, both modes | met; worst +2.3 ps at FF (func) | full-3 |
+| clock | 1.0 GHz, setup at SS with 5% OCV | met, worst +5.1 ps, routed and extracted | full-4 |
+| hold | met at SS and FF, both modes | met; worst +2.4 ps at FF (func), +2.9 ps (shift) | full-4 |
 | clk_ctl | 2.0 ns | met in func at SS, TT and FF: setup +305 ps, hold +3.3 ps at worst | clean-2 |
-| full-line rate, scaled to 16 sets | at most 4.5 cycles per line | 8.22 x 8 / 16 = 4.11 | full-3 |
-| partial-line rate, scaled to 16 sets | at most 9.0 cycles per line | 17.36 x 8 / 16 = 8.68 | full-3 |
-| ingress to request | at most 4 cycles | 4 | full-3 |
-| snoop to response | at most 4 cycles | 3 | full-3 |
-| snoop to data | at most 6 cycles | 5 | full-3 |
-| coverage | 90% lines and branches | pass | full-3 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control | clean-2 |
-| no control output unknown after reset | four-state Icarus run | pass | full-3 |
-| scan shift through every chain | 16 chains, final netlist | pass | full-3 |
-| bench on both netlists | every run, random and all-ones starts | 24 of 24 | full-3 |
-| synthesised size | at most 1.5 x 100,000 planned cells | 47,183 logic cells | full-3 |
-| starting utilisation | 52% (cells, taps and macros) | 51.90% | full-3 |
-| outline | 1.5:1, long side north-south | core 121.392 x 181.440 um (1.495) | full-3 |
-| routing layers | signals M1 to M7, M8 and M9 power | M2 to M7; no marker after the rail-via step | full-3 |
-| global-route overflow | none | 0 | full-3 |
-| SLVT share | at most 28% of cells | 8.22% | full-3 |
-| instance count | about 50,000 | 51,927 at synthesis, 62,668 placed | full-3 |
-| insertion delay | 350 ps clk_core, 420 ps clk_ctl | 338.7 ps and 299.3 ps, latest arrival with OCV at SS | full-3 |
-| skew | 80 ps outside scheduled offsets | clk_core 72.1 ps at SS, 61.1 ps at FF; clk_ctl 3.7 ps | full-3 |
-| scheduled offsets | at most 100 ps | 36 SRAM clock pins, largest 65.0 ps | full-3 |
-| hold buffers | at most 10% of cell area | 178.9 um2, 2.16% | full-3 |
-| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 4.03% VDD, 4.10% VSS (own check; 2.42% and 2.37% in clean-2, before the three-cut rail stacks); sign-off check 19.4% and 18.8% at 6.6 mW per SRAM | full-3 |
-| sign-off | pass at every corner | SIGNOFF FAIL: slack (setup at SS), record; ir open (tool); routing and electrical failed only on pending rows since removed; 24 checks pass | full-3 |
+| full-line rate, scaled to 16 sets | at most 4.5 cycles per line | 8.22 x 8 / 16 = 4.11 | full-4 |
+| partial-line rate, scaled to 16 sets | at most 9.0 cycles per line | 17.36 x 8 / 16 = 8.68 | full-4 |
+| ingress to request | at most 4 cycles | 4 | full-4 |
+| snoop to response | at most 4 cycles | 3 | full-4 |
+| snoop to data | at most 6 cycles | 5 | full-4 |
+| coverage | 90% lines and branches | pass | full-4 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | full-4 |
+| no control output unknown after reset | four-state Icarus run | pass | full-4 |
+| scan shift through every chain | 16 chains, final netlist | pass | full-4 |
+| bench on both netlists | every run, random and all-ones starts | 24 of 24 | full-4 |
+| synthesised size | at most 1.5 x 100,000 planned cells | 47,183 logic cells | full-4 |
+| starting utilisation | 52% (cells, taps and macros) | 51.90% | full-4 |
+| outline | 1.5:1, long side north-south | core 121.392 x 181.440 um (1.495) | full-4 |
+| routing layers | signals M1 to M7, M8 and M9 power | M2 to M7; no router marker | full-4 |
+| global-route overflow | none | 0 | full-4 |
+| SLVT share | at most 28% of cells | 8.16% | full-4 |
+| instance count | about 50,000 | 51,927 at synthesis, 62,668 placed | full-4 |
+| insertion delay | 350 ps clk_core, 420 ps clk_ctl | 337.1 ps and 299.8 ps, latest arrival with OCV at SS | full-4 |
+| skew | 80 ps outside scheduled offsets | clk_core 70.8 ps at SS, 59.8 ps at FF; clk_ctl 4.2 ps | full-4 |
+| scheduled offsets | at most 100 ps | 36 SRAM clock pins, largest 64.2 ps | full-4 |
+| hold buffers | at most 10% of cell area | 178.9 um2, 2.16% | full-4 |
+| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.57% VDD, 2.49% VSS (own check); sign-off check 12.6% and 12.2% at 6.6 mW per SRAM | full-4 |
+| sign-off | pass at every corner | SIGNOFF OPEN: ir open (tool); 28 checks pass | full-4 |
+
+The SRAM has a typical view only. Its delays at SS and FF are the typical ones with a 10%
+derate, so slack on paths into and out of the SRAMs, and the sign-off check's drop, which
+uses the view's power, are estimates.
 
 ## RTL freeze
 
@@ -86,8 +90,8 @@ view, which the kit's placeholder view already puts at 5.45 mW, so it judges 6.6
 SRAM. Until that is settled, `scripts/ir_drop.tcl` stands in for it with 1.2 mW per SRAM
 and the command's own power for every other cell; the item stays open in
 `signoff/pending` with a reason starting 'tool:'. It was tried again with signoff 1.6d
-with the same result. The own check fails too since run full-3 (4.03%), and is listed
-under its own key.
+in run full-4 with the same result (12.6%). The own check passes there with 2.57% on VDD and
+2.49% on VSS.
 
 ## Use
 
@@ -106,7 +110,7 @@ and scan check. It ends with a line `ci: N passed, N failed`.
 | `make eco`, `make vt` | repair of the routed database at SS and FF with a full reroute (`build/backend/5_eco.odb`), then flavour swaps without rerouting (`build/backend/5_vt.odb`), which `make final` reads |
 | `make checks` | the project's own checks on the final database (clock report, hold buffers, Vt mix, outline, four-state run, scan shift) |
 | `make check-ir`, `make check-bad-inputs`, `make check-ir-bad-input` | the own IR-drop check at 1.2 mW per SRAM (after a sign-off run), and each own check on a bad input |
-| `make signoff` | every stage from synthesis to the views, the own checks, the whole `signoff run` and the own IR check; about 3 hours on 8 threads (run full-3) |
+| `make signoff` | every stage from synthesis to the views, the own checks, the whole `signoff run` and the own IR check; about 2.5 hours on 8 threads from the floorplan (run full-4) |
 
 ## Repository
 
