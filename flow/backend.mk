@@ -36,8 +36,11 @@ ECO_HOLD_MARGIN_FF_PS   := 5
 ECO_HOLD_MARGIN_SS_PS   := 3
 ECO_ITERATIONS          := 1000
 
-VT_SETUP_MARGIN_PS      := 5
-VT_HOLD_MARGIN_PS       := 2
+# The Vt stage aims at 20 ps of setup at SS, because SRAM paths are timed on a
+# derated typical view, and at 6 ps of hold at FF, which is about what a
+# block loses to flat timing at the top.
+VT_SETUP_MARGIN_PS      := 20
+VT_HOLD_MARGIN_PS       := 6
 VT_ITERATIONS           := 60
 
 CTS_SETTINGS             = offset=$(CTS_SRAM_OFFSET_PS) trunks=$(CTS_TRUNKS) setup=$(CTS_SETUP_MARGIN_PS) tns=$(CTS_REPAIR_TNS) \

@@ -212,10 +212,11 @@ if {$::env(VT_SETUP)} {
 set slower {SL L L R}
 if {$::env(VT_HOLD)} {
     set margin [expr {$::env(VT_HOLD_MARGIN_PS) * 1e-12}]
-    for {set round 0} {$round < 4} {incr round} {
-        set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    for {set round 0} {$round < $::env(VT_ITERATIONS)} {incr round} {
+        set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max [sta::time_sta_ui $margin]]
         if {[llength $ends] == 0} break
+        set swapped_now 0
         foreach end $ends {
             set cells {}
             foreach point [get_property $end points] {
@@ -227,9 +228,13 @@ if {$::env(VT_HOLD)} {
                 set target [next_flavour $block $name $slower]
                 if {$target eq ""} continue
                 replace_cell $name $target
+                incr swapped_now
                 break
             }
         }
+        puts [format "vt: hold round %d, %d paths under the margin, %d swaps, WNS %s ps" $round \
+            [llength $ends] $swapped_now [sta::format_time [sta::worst_slack_cmd min] 3]]
+        if {$swapped_now == 0} break
     }
 }
 
