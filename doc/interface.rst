@@ -207,10 +207,13 @@ captured as error 5 (section 11).
 
 On the ``h2d_`` channels the block returns one credit pulse for every buffer entry as
 the entry frees. After a core reset it returns the full depth of each buffer, one pulse
-per cycle per channel. Response entries free as fast as responses can arrive, so a host
-that sends a response in every cycle may never reach zero ``h2d_rsp`` credits. The host must send an ``h2d_`` message only while it holds a credit
-for it. A message sent without a credit is not detected, and the block's behaviour is
-then not specified.
+per cycle per channel. The ``h2d_data`` credit of a fill is sampled by the host at the
+third edge after the fill, whatever the state of the banks and the pipelines, and a core
+reset in that interval discards the fill and returns its credit with the full depth.
+Response entries free as fast as responses can arrive, so a host that sends a response
+in every cycle may never reach zero ``h2d_rsp`` credits. The host must send an ``h2d_``
+message only while it holds a credit for it. A message sent without a credit is not
+detected, and the block's behaviour is then not specified.
 
 The depth of each host-to-device buffer is given below.
 

@@ -38,6 +38,9 @@ package wcb_bench_pkg;
   localparam int CHANNEL_HRSP = 1;
   localparam int CHANNEL_FILL = 2;
 
+  // h2d_data credit of a fill, in edges after the fill
+  localparam int FILL_CREDIT_EDGES = 3;
+
   // beat patterns of the generator
   localparam int PATTERN_FULL    = 0;
   localparam int PATTERN_PARTIAL = 1;

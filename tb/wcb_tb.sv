@@ -161,6 +161,8 @@ module wcb_tb;
   int             credit_owed [3];
   bit             credit_pulse [3];
   bit             overflow_pending [3];
+  longint         fill_credit_due [$];
+  int             fill_release_credits = 0;
   bit [11:0]      next_uqid = 12'h001;
   int             snoop_hook [bit [29:0]];
   anchor_t        anchors [$];
@@ -326,6 +328,7 @@ module wcb_tb;
     cqid_owner.delete();
     anchors.delete();
     host_queue.delete();
+    fill_credit_due.delete();
     for (int c = 0; c < 3; c++) begin
       host_credit[c]      = 0;
       block_credit[c]     = 0;
@@ -803,6 +806,7 @@ module wcb_tb;
       m = host_queue[index];
       host_queue.delete(index);
       host_credit[CHANNEL_FILL]--;
+      fill_credit_due.push_back(n + FILL_CREDIT_EDGES);
       h2d_data_valid = 1;
       h2d_data_cqid  = m.cqid;
       if (trace) $display("%0d: fill CQID %h line %h", n, m.cqid, m.address);
@@ -1145,6 +1149,21 @@ module wcb_tb;
     end
   endfunction
 
+  // each fill's credit at its own edge, else one of the depth after a core reset
+  function automatic void fill_credit_check(longint e);
+    bit due;
+    due = fill_credit_due.size() > 0 && fill_credit_due[0] == e;
+    if (due) void'(fill_credit_due.pop_front());
+    if (trace && s_fill_credit) $display("%0d: h2d_data credit", e);
+    if (due && !s_fill_credit) begin
+      if (checks_enabled)
+        fail($sformatf("h2d_data credit of the fill at edge %0d not returned at edge %0d", e - FILL_CREDIT_EDGES, e));
+    end else if (!due && s_fill_credit) begin
+      if (fill_release_credits > 0) fill_release_credits--;
+      else if (checks_enabled) fail($sformatf("h2d_data credit at edge %0d with no fill due", e));
+    end
+  endfunction
+
   function automatic void release_checks(longint e);
     int  k;
     bit  credit [3];
@@ -1223,6 +1242,7 @@ module wcb_tb;
           release_credit_first[c] = 0;
           release_credit_count[c] = 0;
         end
+        fill_release_credits = depth_of(CHANNEL_FILL);
         last_progress = e;
       end
       core_reset_edges = 0;
@@ -1256,6 +1276,7 @@ module wcb_tb;
       if (s_req_valid) process_request(s_req_opcode, s_req_address, s_req_cqid, e);
       if (s_rsp_valid) process_response(s_rsp_opcode[0], s_rsp_uqid, e);
       if (s_data_valid) process_data(s_data_uqid, s_data_bogus, s_data_payload, e);
+      fill_credit_check(e);
       count_credit_pulses();
       if (s_wst_valid && s_wst_ready) begin
         if (!enable_expected && checks_enabled) fail("beat accepted while ENABLE is 0");
