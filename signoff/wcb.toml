@@ -124,3 +124,50 @@ reason = "every snoop opcode is treated as SnpInv"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain crosses from one clock root to another"
+
+# ------------------------------------------------------------------------
+# Faults of the design review, planted in the RTL
+# ------------------------------------------------------------------------
+[[fault]]
+patch = "tests/cases/faults/go_after_snoop_lookup.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/owned_line_replays_before_fill.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/replay_without_fill_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/index_without_fold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/fold_over_bank_and_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/forward_at_evict_select.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/full_without_beat_in_m.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/axi_outputs_not_forced.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/counters_cleared_by_control_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bypass_ored_into_read_word.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/new_line_keeps_old_mask.patch"
+fails = "bench"
