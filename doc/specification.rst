@@ -590,7 +590,8 @@ traffic file                             case
 
 A transaction-level reference model in Python (``model/wcb_ref.py``) runs each traffic
 file at the nominal latencies of this specification. It prints the expected memory
-image, the counters and the release order of each stream.
+image, the counters and the release order of each stream. Its output for each file is
+kept beside the file, and the testbench compares its counters and memory image with it.
 
 8.2 Testbench
 -------------
@@ -622,10 +623,10 @@ plusargs                                   content
 ``+test=random``                           random lines, masks, streams and snoops, round trips of 100 to 150
 ``+test=random +seed=2 +round_trip=40``    the same with another seed and round trips of 40 to 60
 ``+test=counterexamples``                  the traffic cases of section 8.1, each with its snoops moved by -2 to +2
-                                           cycles
+                                           cycles, and each once more against the reference model's output
 =========================================  ==========================================================================
 
-All twelve runs pass at 8 sets per bank, in 111,191 cycles of ``clk_core``. Over all runs
+All twelve runs pass at 8 sets per bank, in 174,211 cycles of ``clk_core``. Over all runs
 Verilator counts 122 of 122 RTL lines and 187 of 190 branches. The figures printed by the
 runs are listed below, and the throughput limits are 4.5 x 16 / S and 9.0 x 16 / S
 cycles per line.

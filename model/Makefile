@@ -88,12 +88,17 @@ $(BUILD)/%.faults: %.m Makefile | $(BUILD)
 # Reference model
 # ============================================================================
 
+# The testbench reads the committed output of each traffic file, which must
+# match the model's output below its first line (the path of the file).
 reference: | $(BUILD)
 	$(PYTHON) wcb_ref.py --self-test > $(BUILD)/self_test.log
 	tail -1 $(BUILD)/self_test.log
 	set -e; for traffic in $(CASES); do \
 	  name=$$(basename $$traffic .traffic); \
 	  $(PYTHON) wcb_ref.py $$traffic > $(BUILD)/$$name.expected; \
+	  tail -n +2 $(BUILD)/$$name.expected > $(BUILD)/$$name.body; \
+	  tail -n +2 ../tests/cases/$$name.expected | cmp -s - $(BUILD)/$$name.body \
+	    || { echo "$$name: tests/cases/$$name.expected differs from the model"; exit 1; }; \
 	done
 	test -n "$(CASES)"
 

@@ -166,6 +166,7 @@ module wcb_tb;
   bit [11:0]      next_uqid = 12'h001;
   int             snoop_hook [bit [29:0]];
   anchor_t        anchors [$];
+  bit             agent_writes = 1;
   bit             snoop_hook_write [bit [29:0]];
 
   // counts since the last core reset
@@ -446,7 +447,7 @@ module wcb_tb;
     for (int i = anchors.size() - 1; i >= 0; i--) begin
       if (anchors[i].event_name != name || anchors[i].event_address != a) continue;
       m = blank_message(MESSAGE_SNOOP, e + anchors[i].offset, anchors[i].address);
-      m.write_intent = 1;
+      m.write_intent = agent_writes;
       push_message(CHANNEL_SNP, m);
       anchors.delete(i);
     end
@@ -462,7 +463,7 @@ module wcb_tb;
       else if (anchors[i].event_name == "fill") due = fill_due;
       else continue;
       m = blank_message(MESSAGE_SNOOP, due + anchors[i].offset, anchors[i].address);
-      m.write_intent = 1;
+      m.write_intent = agent_writes;
       push_message(CHANNEL_SNP, m);
       anchors.delete(i);
     end
@@ -2893,7 +2894,7 @@ module wcb_tb;
       end else if (words[0] == "snoop" && words.size() == 3) begin
         a = 30'(parse_number(words[2])) + relocation;
         traffic_memory(a, 30'(parse_number(words[2])), seed);
-        send_snoop(a, 1, base + parse_number(words[1]));
+        send_snoop(a, agent_writes, base + parse_number(words[1]));
       end else if (words[0] == "snoop" && words.size() == 6 && words[2] == "after") begin
         anchor.event_name    = words[3];
         anchor.event_address = 30'(parse_number(words[4])) + relocation;
@@ -2913,6 +2914,101 @@ module wcb_tb;
     wait_quiet(6000, $sformatf("%s shifted by %0d", name, shift));
     if (anchors.size() > 0) fail($sformatf("%s: %0d anchored snoops never met their event", name, anchors.size()));
     anchors.delete();
+  endtask
+
+  // counters since the last core reset, from a new snapshot
+  task automatic read_counters(output bit [31:0] value [10]);
+    axi_write(REG_SNAPSHOT, 32'h1);
+    for (int i = 0; i < 10; i++) axi_read(12'(REG_ACCEPTED_BEATS + 4 * i), value[i]);
+  endtask
+
+  // counters and memory image of one nominal play against the reference model's output
+  task automatic check_reference(string name, bit [29:0] relocation, bit [31:0] start_counts [10]);
+    int         known [string];
+    string      key;
+    string      counter_names [10];
+    bit [31:0]  end_counts [10];
+    bit [31:0]  count;
+    int         fd;
+    string      text;
+    string      section;
+    bit [29:0]  a;
+    bit [511:0] expected;
+    bit [4:0]   prefix;
+    int         low;
+    int         high;
+    int         lines;
+    int         counters;
+    int         reference_sets;
+    counter_names = '{"ACCEPTED_BEATS", "ACCEPTED_LINES", "RETIRED_LINES", "LINES_IN_FLIGHT", "REQ_RDOWN",
+                      "REQ_ITOMWR", "REQ_DIRTYEVICT", "SNOOP_HITS", "SNOOP_FORWARDS", "REPLAYS"};
+    read_counters(end_counts);
+
+    // The reference model holds back a release only for a snoop to its own line at the
+    // lookup, and the RTL holds every release while a snoop waits, so both lines of
+    // case1 forward before any DirtyEvict. The value is reported and not failed.
+    known["case1_snoop_with_go REQ_DIRTYEVICT"] = 0;
+
+    fd = $fopen({"tests/cases/", name, ".expected"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read tests/cases/%s.expected", name));
+      return;
+    end
+    section        = "";
+    reference_sets = 0;
+    lines          = 0;
+    counters       = 0;
+    while ($fgets(text, fd) > 0) begin
+      split_words(text);
+      if (words.size() == 0) continue;
+      if (words.size() == 1 || words[0] == "release") begin
+        section = words[0];
+        continue;
+      end
+
+      if (words[0] == "sets_per_bank") reference_sets = int'(parse_number(words[1]));
+
+      // memory lines: address, bank, set and the line with byte 63 first
+      if (section == "memory" && words.size() == 6) begin
+        a = 30'(parse_number(words[0]));
+        prefix = entry_prefix(a, sets);
+        if (reference_sets == sets && prefix != {1'(parse_number(words[2])), 4'(parse_number(words[4]))})
+          fail($sformatf("%s: line %h in bank %s set %s in the reference model, %0d and %0d in the bench",
+                         name, a, words[2], words[4], prefix[4], prefix[3:0]));
+        if ($sscanf(words[5], "%h", expected) != 1) fail($sformatf("%s: unreadable line %h", name, a));
+        if (!memory.exists(a + relocation)) fail($sformatf("%s: line %h never reached the host", name, a));
+        else if (memory[a + relocation] != expected)
+          fail($sformatf("%s: host memory of line %h differs from the reference model", name, a));
+        lines++;
+      end
+
+      // counters, either one value or a timing-dependent range
+      if (section == "counters" && words.size() >= 2) begin
+        for (int i = 0; i < 10; i++) begin
+          if (words[0] != counter_names[i]) continue;
+          count = (i == 3) ? end_counts[i] : end_counts[i] - start_counts[i];
+          low  = int'(parse_number(words[1]));
+          high = low;
+          for (int k = 1; k + 1 < words[1].len(); k++) begin
+            if (words[1][k] == "." && words[1][k + 1] == ".") begin
+              low  = int'(parse_number(words[1].substr(0, k - 1)));
+              high = int'(parse_number(words[1].substr(k + 2, words[1].len() - 1)));
+            end
+          end
+          key = {name, " ", counter_names[i]};
+          if (count < 32'(low) || count > 32'(high)) begin
+            if (known.exists(key) && 32'(known[key]) == count)
+              $display("reference %s %0d, the reference model gives %s (known difference)", key, count, words[1]);
+            else fail($sformatf("%s: %s %0d, the reference model gives %s", name, counter_names[i], count, words[1]));
+          end
+          counters++;
+        end
+      end
+    end
+    $fclose(fd);
+    if (counters != 10 || lines == 0)
+      fail($sformatf("%s: reference output holds %0d counters and %0d lines", name, counters, lines));
+    $display("reference %s: %0d counters and %0d lines compared", name, counters, lines);
   endtask
 
   // ==========================================================================
@@ -2938,6 +3034,17 @@ module wcb_tb;
       end
     end
     check_counters("model traffic");
+
+    // every file once more at its own timing, without the other agent's writes, against the reference model
+    agent_writes = 0;
+    foreach (names[i]) begin
+      bit [31:0] start_counts [10];
+      relocation++;
+      read_counters(start_counts);
+      play_traffic(names[i], 0, 30'(relocation) << 20, anchored);
+      check_reference(names[i], 30'(relocation) << 20, start_counts);
+    end
+    agent_writes = 1;
 
     // R1, R2 and R3 at other fill leads and with other agents' writes
     round_trip       = 20;
