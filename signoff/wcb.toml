@@ -153,6 +153,10 @@ patch = "tests/cases/faults/forward_at_evict_select.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/cases/faults/beat_merges_at_release.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/cases/faults/full_without_beat_in_m.patch"
 fails = "bench"
 
