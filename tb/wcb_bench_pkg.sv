@@ -38,7 +38,7 @@ package wcb_bench_pkg;
   localparam int CHANNEL_HRSP = 1;
   localparam int CHANNEL_FILL = 2;
 
-  // h2d_data credit of a fill, in edges after the fill
+  // fill credit latency in edges
   localparam int FILL_CREDIT_EDGES = 3;
 
   // beat patterns of the generator

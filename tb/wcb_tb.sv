@@ -1150,7 +1150,7 @@ module wcb_tb;
     end
   endfunction
 
-  // each fill's credit at its own edge, else one of the depth after a core reset
+  // h2d_data credit edges
   function automatic void fill_credit_check(longint e);
     bit due;
     due = fill_credit_due.size() > 0 && fill_credit_due[0] == e;
@@ -2916,13 +2916,13 @@ module wcb_tb;
     anchors.delete();
   endtask
 
-  // counters since the last core reset, from a new snapshot
+  // counters from a new snapshot
   task automatic read_counters(output bit [31:0] value [10]);
     axi_write(REG_SNAPSHOT, 32'h1);
     for (int i = 0; i < 10; i++) axi_read(12'(REG_ACCEPTED_BEATS + 4 * i), value[i]);
   endtask
 
-  // counters and memory image of one nominal play against the reference model's output
+  // comparison with the reference model
   task automatic check_reference(string name, bit [29:0] relocation, bit [31:0] start_counts [10]);
     int         known [string];
     string      key;
@@ -2968,7 +2968,7 @@ module wcb_tb;
 
       if (words[0] == "sets_per_bank") reference_sets = int'(parse_number(words[1]));
 
-      // memory lines: address, bank, set and the line with byte 63 first
+      // memory lines
       if (section == "memory" && words.size() == 6) begin
         a = 30'(parse_number(words[0]));
         prefix = entry_prefix(a, sets);
@@ -2982,7 +2982,7 @@ module wcb_tb;
         lines++;
       end
 
-      // counters, either one value or a timing-dependent range
+      // counters, one value or a range
       if (section == "counters" && words.size() >= 2) begin
         for (int i = 0; i < 10; i++) begin
           if (words[0] != counter_names[i]) continue;
@@ -3035,7 +3035,7 @@ module wcb_tb;
     end
     check_counters("model traffic");
 
-    // every file once more at its own timing, without the other agent's writes, against the reference model
+    // nominal plays against the reference model
     agent_writes = 0;
     foreach (names[i]) begin
       bit [31:0] start_counts [10];
