@@ -27,10 +27,10 @@ ci:
 	bash .ci/steps
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out $(BUILD)/signoff/function
 
 ci-reference:
-	python3 model/wcb_ref.py --self-test
+	$(MAKE) -C model reference
 
 ci-four-state: check-four-state
 

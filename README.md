@@ -96,10 +96,10 @@ in run full-4 with the same result (12.6%). The own check passes there with 2.57
 ## Use
 
 The test command is `.ci/run`, which calls `make ci`. It runs the sign-off checks lock,
-design, bench, coverage and mutants, the reference model's self-test, the four-state
-Icarus run of the RTL, synthesis,
-floorplan and placement, `signoff run --early` on the placed database, and the floorplan
-and scan check. It ends with a line `ci: N passed, N failed`.
+design, bench, coverage, mutants and faults, the reference model's self-test and its
+comparison with the kept output of each traffic file, the four-state Icarus run of the
+RTL, synthesis, floorplan and placement, `signoff run --early` on the placed database, and
+the floorplan and scan check. It ends with a line `ci: N passed, N failed`.
 
 | command | result |
 |---|---|
