@@ -24,6 +24,7 @@ full-3a    0bf3cab     sign-off        -42.1      -0.78         -0.6    0       
 full-3b    dc5b4ee     sign-off        -21.0      -0.40         +2.3    0         0      8,286.9     62,668
 full-3c    449a03e     sign-off        +5.4       0             +2.3    0         0      8,286.9     62,668
 full-4     0a1b733     sign-off        +5.1       0             +2.4    0         0      8,286.9     62,668
+full-5     843813d     sign-off        +20.0      0             +3.7    0         0      8,286.9     62,668
 =========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
 
 The RTL runs of the testbench, the sign-off checks and the project's own checks are
@@ -69,6 +70,9 @@ ir-cuts       449a03e     own IR check on full-3's placement    4.0 to 4.7 % wit
                           with eight grid variants              2.4 to 2.6 % with one
 full-4        0a1b733     make signoff from the floorplan       SIGNOFF OPEN: ir only (pending, tool); every own
                                                                 check passes, own IR 2.57 % and 2.49 %
+full-5        843813d     make signoff from the Vt stage,       SIGNOFF OPEN: ir only (pending, tool); faults
+                          new Vt margins, faults                12 of 12, mutants 29 of 30 and 20 of 20; every
+                                                                own check passes
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final
@@ -98,6 +102,8 @@ The records below give the cause and the fix of each deciding run.
 - ``full_4.rst``: ``make signoff`` with one M4-M5 via definition and the Vt path walk;
   layout picture ``full_4.png``.
 - ``ir_cuts.rst``: the static drop of grids that differ only in the cuts of the M4-M5 vias.
+- ``full_5.rst``: ``make signoff`` with the Vt stage's new margins, the fill credit check
+  and the planted faults.
 
 3 Bench figures
 ===============

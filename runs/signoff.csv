@@ -12,12 +12,12 @@ wcb,die_area_um2,23352.3
 wcb,excepted_endpoints,20
 wcb,exceptions,8
 wcb,full_line_cycles_at_16_sets,4.11
-wcb,hold_slack_ns,0.00237
+wcb,hold_slack_ns,0.00372
 wcb,max_delays_ns,1
 wcb,partial_line_cycles_at_16_sets,8.68
 wcb,period_ns,1
 wcb,power_mw,141.73
-wcb,setup_slack_ns,0.005089
+wcb,setup_slack_ns,0.020044
 wcb,synth_cells,51927
 wcb,timed_endpoints,37701
 wcb,wire_length_um,565647

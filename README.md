@@ -12,13 +12,14 @@ configuration, status and counters. The block is hardened flat in ASAP7 at 1.0 G
 ![Routed block, M1 to M7, run full-4](runs/full_4.png)
 
 The block is **not signed off**. It is placed, routed and streamed at full size (8 sets
-per bank, 62,668 placed cells), and `make signoff` has run through every stage (run full-4,
-commit 0a1b733; runs clean-1 and clean-2 ran from a clean checkout). The verdict is
+per bank, 62,668 placed cells), and `make signoff` has run through every stage (run full-4 from the
+floorplan at commit 0a1b733, and run full-5 from the Vt stage at commit 843813d; runs
+clean-1 and clean-2 ran from a clean checkout). The verdict is
 SIGNOFF OPEN: every check of the command passes but the static IR drop, which stays open
 because the command adds the specification's 1.2 mW per SRAM to the SRAM view's own
 5.45 mW and judges 12.6% at 6.6 mW per SRAM. The project's own IR check at 1.2 mW per SRAM
-reads 2.57% and passes, as do all its other own checks. Setup at SS has 5.1 ps and hold at
-FF 2.4 ps. The open item is listed with its cause in `signoff/pending`. The RTL is frozen.
+reads 2.57% and passes, as do all its other own checks. Setup at SS has 20.0 ps and hold
+at FF 3.7 ps (run full-5). The open item is listed with its cause in `signoff/pending`. The RTL is frozen.
 The figures below name their run (see `runs/README.rst`).
 
 ## Targets and results
@@ -27,32 +28,33 @@ The specification's targets are compared below with the latest measured result.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS with 5% OCV | met, worst +5.1 ps, routed and extracted | full-4 |
-| hold | met at SS and FF, both modes | met; worst +2.4 ps at FF (func), +2.9 ps (shift) | full-4 |
+| clock | 1.0 GHz, setup at SS with 5% OCV | met, worst +20.0 ps, routed and extracted | full-5 |
+| hold | met at SS and FF, both modes | met; worst +3.7 ps at FF (func), +4.2 ps (shift) | full-5 |
 | clk_ctl | 2.0 ns | met in func at SS, TT and FF: setup +305 ps, hold +3.3 ps at worst | clean-2 |
-| full-line rate, scaled to 16 sets | at most 4.5 cycles per line | 8.22 x 8 / 16 = 4.11 | full-4 |
-| partial-line rate, scaled to 16 sets | at most 9.0 cycles per line | 17.36 x 8 / 16 = 8.68 | full-4 |
-| ingress to request | at most 4 cycles | 4 | full-4 |
-| snoop to response | at most 4 cycles | 3 | full-4 |
-| snoop to data | at most 6 cycles | 5 | full-4 |
-| coverage | 90% lines and branches | pass | full-4 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | full-4 |
-| no control output unknown after reset | four-state Icarus run | pass | full-4 |
-| scan shift through every chain | 16 chains, final netlist | pass | full-4 |
-| bench on both netlists | every run, random and all-ones starts | 24 of 24 | full-4 |
+| full-line rate, scaled to 16 sets | at most 4.5 cycles per line | 8.22 x 8 / 16 = 4.11 | full-5 |
+| partial-line rate, scaled to 16 sets | at most 9.0 cycles per line | 17.36 x 8 / 16 = 8.68 | full-5 |
+| ingress to request | at most 4 cycles | 4 | full-5 |
+| snoop to response | at most 4 cycles | 3 | full-5 |
+| snoop to data | at most 6 cycles | 5 | full-5 |
+| coverage | 90% lines and branches | pass | full-5 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control | full-5 |
+| planted faults of the design review | each fails the bench | 12 of 12 caught | full-5 |
+| no control output unknown after reset | four-state Icarus run | pass | full-5 |
+| scan shift through every chain | 16 chains, final netlist | pass | full-5 |
+| bench on both netlists | every run, random and all-ones starts | 24 of 24 | full-5 |
 | synthesised size | at most 1.5 x 100,000 planned cells | 47,183 logic cells | full-4 |
 | starting utilisation | 52% (cells, taps and macros) | 51.90% | full-4 |
 | outline | 1.5:1, long side north-south | core 121.392 x 181.440 um (1.495) | full-4 |
 | routing layers | signals M1 to M7, M8 and M9 power | M2 to M7; no router marker | full-4 |
 | global-route overflow | none | 0 | full-4 |
-| SLVT share | at most 28% of cells | 8.16% | full-4 |
+| SLVT share | at most 28% of cells | 8.20% | full-5 |
 | instance count | about 50,000 | 51,927 at synthesis, 62,668 placed | full-4 |
-| insertion delay | 350 ps clk_core, 420 ps clk_ctl | 337.1 ps and 299.8 ps, latest arrival with OCV at SS | full-4 |
-| skew | 80 ps outside scheduled offsets | clk_core 70.8 ps at SS, 59.8 ps at FF; clk_ctl 4.2 ps | full-4 |
-| scheduled offsets | at most 100 ps | 36 SRAM clock pins, largest 64.2 ps | full-4 |
-| hold buffers | at most 10% of cell area | 178.9 um2, 2.16% | full-4 |
-| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.57% VDD, 2.49% VSS (own check); sign-off check 12.6% and 12.2% at 6.6 mW per SRAM | full-4 |
-| sign-off | pass at every corner | SIGNOFF OPEN: ir open (tool); 28 checks pass | full-4 |
+| insertion delay | 350 ps clk_core, 420 ps clk_ctl | 337.1 ps and 299.8 ps, latest arrival with OCV at SS | full-5 |
+| skew | 80 ps outside scheduled offsets | clk_core 70.8 ps at SS, 59.8 ps at FF; clk_ctl 4.2 ps | full-5 |
+| scheduled offsets | at most 100 ps | 36 SRAM clock pins, largest 64.2 ps | full-5 |
+| hold buffers | at most 10% of cell area | 178.9 um2, 2.16% | full-5 |
+| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.57% VDD, 2.49% VSS (own check); sign-off check 12.6% and 12.2% at 6.6 mW per SRAM | full-5 |
+| sign-off | pass at every corner | SIGNOFF OPEN: ir open (tool); 29 checks pass | full-5 |
 
 The SRAM has a typical view only. Its delays at SS and FF are the typical ones with a 10%
 derate, so slack on paths into and out of the SRAMs, and the sign-off check's drop, which
@@ -90,7 +92,7 @@ view, which the kit's placeholder view already puts at 5.45 mW, so it judges 6.6
 SRAM. Until that is settled, `scripts/ir_drop.tcl` stands in for it with 1.2 mW per SRAM
 and the command's own power for every other cell; the item stays open in
 `signoff/pending` with a reason starting 'tool:'. It was tried again with signoff 1.6d
-in run full-4 with the same result (12.6%). The own check passes there with 2.57% on VDD and
+in runs full-4 and full-5 with the same result (12.6%). The own check passes there with 2.57% on VDD and
 2.49% on VSS.
 
 ## Use
