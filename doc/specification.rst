@@ -310,8 +310,9 @@ open or got wrong. The table gives the behaviour as built.
      - The merge starts from an empty mask, ignoring the read word and the bypass.
    * - release and a beat in T in the same cycle
      - The release wins. The beat waits at the ingress and allocates a new line once the
-       released line has retired. If the beat merged, its data write would land at the
-       edge of the write-back read and be lost.
+       released line has retired, so that a line takes no data after its release. A beat
+       merged into the released line would reach the host inside that line's write-back
+       and would not be counted or ordered as a line of its own.
    * - snoop and an earlier GO or GO_WritePull to one line
      - A snoop sent in a later cycle than a GO or GO_WritePull to the same line never
        overtakes it, and a snoop sampled at the same edge counts as after it. The host
