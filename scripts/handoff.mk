@@ -66,7 +66,7 @@ integration-tables:
 	@mkdir -p $(HANDOFF_OUT)
 	CHECK_DATABASE=$(HANDOFF_DATABASE) CHECK_NETLIST=$(CHECK_SCAN_NETLIST) CHECK_CHAINS=$(CHECK_SCAN_CHAINS) \
 	    CHECK_REPORT=$(HANDOFF_REPORT) CHECK_TIMING=$(HANDOFF_SIGNOFF_TIMING) CHECK_SOURCES=$(CHECK_IR_SOURCES) \
-	    CHECK_CHECKS=$(CHECK_OUT) $(HANDOFF_ENV) \
+	    CHECK_CHECKS=$(CHECK_OUT) CHECK_VIEWS=$(HANDOFF_VIEWS) $(HANDOFF_ENV) \
 	    $(CHECK_OPENROAD) -log $(HANDOFF_OUT)/integration_tables.log scripts/integration_tables.tcl
 
 # Copies for committing, after a run that is to be recorded.

@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 # Reads CHECK_DATABASE (pins), CHECK_REPORT and CHECK_TIMING (the sign-off
 # run's report.json and timing folder), CHECK_NETLIST and CHECK_CHAINS (scan),
-# CHECK_SOURCES (feed points) and CHECK_CHECKS (the own checks' logs, for the
-# IR drop). Writes REPORT_OUT/integration_tables.rst. HANDOFF_RUN names the run.
+# CHECK_SOURCES (feed points), CHECK_CHECKS (the own checks' logs: IR drop,
+# clock report, views check) and CHECK_VIEWS (the views' SDC). Writes REPORT_OUT/integration_tables.rst. HANDOFF_RUN names the run.
 source [file dirname [info script]]/check_design.tcl
 set check_name integration_tables
 
@@ -226,13 +226,108 @@ foreach net {VDD VSS} {
         dict set layers $layer 1
         dict set xs $x 1
     }
-    set drop "--"
     set log $checks/ir_drop_$net.log
-    if {[file isfile $log] && [regexp {Percentage drop\s*:\s*([0-9.]+)} [read_text $log] -> value]} {
-        set drop "$value %"
+    if {![file isfile $log]} {
+        check_stop "IR drop log $log"
+    }
+    set log_text [read_text $log]
+    if {![regexp {Percentage drop\s*:\s*([0-9.]+)} $log_text -> value]
+        || ![regexp -line "^margin to the limit\\s+\\S+ %\\s+(-?\[0-9.\]+) mV" $log_text -> margin]
+        || ![regexp -line "^note: $net pin (\\S+) \\S+ \\((\[0-9.\]+), (\[0-9.\]+)\\) (\[0-9.\]+) mV" $log_text -> pin px py worst]
+        || ![regexp -line "^CHECK (PASS|FAIL) ir_drop_$net" $log_text -> verdict]} {
+        check_stop "drop, margin, worst pin or verdict in $log"
     }
     lappend feed_lines [list "``$net``" [llength [dict get $points $net]] [join [dict keys $layers] ", "] \
-        [dict size $xs] [join [lsort -real [dict keys $xs]] " "] $drop]
+        [dict size $xs] [join [lsort -real [dict keys $xs]] " "] "$value %" "$margin mV" \
+        [format "``%s`` (%.3f, %.3f), %s mV" $pin $px $py $worst] [string tolower $verdict]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree: the project's clock report
+# ----------------------------------------------------------------------------
+# Insertion is the latest register's arrival from the clock port, skew is
+# taken outside the skew schedule's offsets (scripts/clock_report.tcl).
+set tree_lines {}
+set offset_lines {}
+foreach mode {func shift} {
+    set log $checks/clock_report_$mode.log
+    if {![file isfile $log]} {
+        check_stop "clock report $log"
+    }
+    set log_text [read_text $log]
+    if {![regexp -line "^CHECK (PASS|FAIL) clock_report_$mode" $log_text -> report_verdict]} {
+        check_stop "verdict in $log"
+    }
+    set rows 0
+    foreach {- clock corner sinks insertion limit} [regexp -all -inline -line \
+            {^(clk_\w+) (SS|FF) insertion delay \((\d+) sinks\)\s+([0-9.]+) ps\s+(\S.*?)\s*$} $log_text] {
+        if {![regexp -line "^$clock $corner skew outside the schedule \\((\\d+) sinks\\)\\s+(\[0-9.\]+) ps\\s+(\\S.*?)\\s*\$" \
+                $log_text -> skew_sinks skew skew_limit]} {
+            check_stop "skew of $clock at $corner in $log"
+        }
+        set verdicts {}
+        foreach name {limit skew_limit} {
+            if {[regexp {^(.*?)\s{2,}(pass|FAIL)$} [set $name] -> text verdict]} {
+                set $name $text
+                lappend verdicts [string tolower $verdict]
+            }
+        }
+        set verdict [expr {[llength $verdicts] == 0 ? "no limit" : ("fail" in $verdicts ? "fail" : "pass")}]
+        lappend tree_lines [list "``$clock``" $mode $corner $sinks "$insertion ps" $limit "$skew ps" $skew_limit $verdict]
+        incr rows
+    }
+    if {$rows == 0} {
+        check_stop "insertion delay lines in $log"
+    }
+    if {![regexp -line {^scheduled pins, largest offset \((\d+) pins\)\s+([0-9.]+) ps\s+(\S.*?)\s+(pass|FAIL)\s*$} \
+            $log_text -> pins largest offset_limit offset_verdict]} {
+        check_stop "largest scheduled offset in $log"
+    }
+    lappend offset_lines [list $mode $pins "$largest ps" $offset_limit [string tolower $offset_verdict] [string tolower $report_verdict]]
+}
+
+# ----------------------------------------------------------------------------
+# Views check
+# ----------------------------------------------------------------------------
+# The stand-alone views against the sign-off run (scripts/views_check.tcl),
+# and the register clock pin that each mode's SDC counts port budgets from.
+set views_dir [expr {[info exists ::env(CHECK_VIEWS)] ? $::env(CHECK_VIEWS) : "build/views"}]
+set views_lines {}
+foreach mode {func shift} {
+    foreach corner {SS FF} {
+        set log $checks/views_check_${mode}_$corner.log
+        if {![file isfile $log]} {
+            check_stop "views check $log"
+        }
+        set log_text [read_text $log]
+        set row [list $mode $corner]
+        foreach kind {setup hold} {
+            if {![regexp -line "^$kind slack $mode $corner \\(sign-off (-?\[0-9.\]+) ps\\)\\s+(-?\[0-9.\]+) ps, (\\S+)\\s+within (\[0-9.\]+) ps\\s+(pass|FAIL)" \
+                    $log_text -> signoff views difference within verdict]} {
+                check_stop "$kind slack in $log"
+            }
+            lappend row "$views ($signoff) ps" [string tolower $verdict]
+        }
+        if {![regexp -line "^CHECK (PASS|FAIL) views_check_${mode}_$corner" $log_text -> verdict]} {
+            check_stop "verdict in $log"
+        }
+        lappend views_lines $row
+    }
+}
+set reference_lines {}
+foreach mode {func shift} {
+    set path $views_dir/wcb_$mode.sdc
+    if {![file isfile $path]} {
+        check_stop "views SDC $path"
+    }
+    set pins [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} [read_text $path]]]
+    if {[llength $pins] == 0} {
+        check_stop "reference pin in $path"
+    }
+    foreach pin $pins {
+        regexp {\{([^\}]*)\}} $pin -> name
+        lappend reference_lines [list $mode "``$name``"]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -268,7 +363,23 @@ append text "\n"
 append text [heading "A.5 Power feed and static IR drop"]
 append text "Feed points from ``$sources``; drop from ``$checks/ir_drop_NET.log`` (``scripts/ir_drop.tcl``, each SRAM\n"
 append text "at 1.2 mW), against 3 % of 0.7 V per rail.\n\n"
-append text [table {7 7 6 7 50 8} {net points layer straps "strap x (um)" drop} $feed_lines]
+append text [table {7 7 6 7 50 8 8 62 7} {net points layer straps "strap x (um)" drop margin "worst pin (um), drop" check} $feed_lines]
+append text "\n"
+append text [heading "A.6 Clock tree"]
+append text "From ``$checks/clock_report_MODE.log`` (``scripts/clock_report.tcl`` on ``$database`` with the sign-off\n"
+append text "extraction): insertion is the latest register's arrival from the clock port, skew is taken outside the\n"
+append text "skew schedule's offsets. The limits hold in the ``func`` mode; shift is reported without a limit.\n\n"
+append text [table {12 6 6 6 10 16 10 18 8} {clock mode corner sinks insertion limit skew limit check} $tree_lines]
+append text "\n"
+append text [table {6 6 14 16 8 13} {mode pins "largest offset" limit offset "clock report"} $offset_lines]
+append text "\n"
+append text [heading "A.7 Views check"]
+append text "From ``$checks/views_check_MODE_CORNER.log`` (``scripts/views_check.tcl``: the views' netlist, SPEF and SDC\n"
+append text "alone in a fresh OpenSTA), worst slack of the views with the sign-off run's in brackets, each within 3 ps.\n\n"
+append text [table {6 6 22 7 22 7} {mode corner setup check hold check} $views_lines]
+append text "\n"
+append text "The register clock pin that each mode's SDC in ``$views_dir`` counts the port budgets from:\n\n"
+append text [table {6 60} {mode "reference pin"} $reference_lines]
 
 set path $out_dir/integration_tables.rst
 set file [open $path w]
