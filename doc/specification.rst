@@ -521,7 +521,7 @@ inputs at FF. There the 50 ps hold, derated by 10% to 55 ps, and the 8 ps hold u
 stand against a flop launch of about 33 ps, so an input is about 30 ps short with flop and
 SRAM clocked together. The tree step sets the offset against the bank's mean arrival at
 SS, and it shrinks with the clock delays at FF, so 60 ps is set to leave about 30 ps there.
-Run release-1 achieved 44 to 68 ps at SS and 26 to 51 ps at FF. The schedule
+Run release-2 achieved 38.5 to 69.3 ps at SS and 20.6 to 51.1 ps at FF. The schedule
 (``doc/skew_schedule.rst``, written by ``scripts/skew_schedule.tcl``) lists every
 deliberately offset clock pin with its intended and achieved offset, and its slack with
 and without the offset at SS and FF. No offset exceeds 100 ps, and no port register is

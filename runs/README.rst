@@ -26,6 +26,7 @@ full-3c    449a03e     sign-off        +5.4       0             +2.3    0       
 full-4     0a1b733     sign-off        +5.1       0             +2.4    0         0      8,286.9     62,668
 full-5     843813d     sign-off        +20.0      0             +3.7    0         0      8,286.9     62,668
 release-1  e2948c4     sign-off        +20.0      0             +5.1    0         105    8,330.6     63,278
+release-2  321c4f1     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
 =========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
 
 The RTL runs of the testbench, the sign-off checks and the project's own checks are
@@ -84,6 +85,9 @@ release-1     55b3dfb,    make signoff from a clean checkout,   SIGNOFF FAIL: ro
               e2948c4     ECO with held wires, then             the ECO's held wires), record; open ir; the
                           signoff run --release                 release run also fails ir; own checks pass but
                                                                 the views check (654 drivers unannotated)
+release-2     321c4f1     make signoff from a clean checkout    SIGNOFF OPEN: ir only (pending, tool); the
+                          (empty build), full reroute ECO,      release run fails on ir alone; every own check
+                          then signoff run --release            passes, views check within 0.8 ps
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final
@@ -120,6 +124,9 @@ The records below give the cause and the fix of each deciding run.
 - ``release_1.rst``: ``make signoff`` from a clean checkout with the ECO holding the wires of
   the nets it did not change, and the release run; placement picture
   ``release_1_placement.png`` (``scripts/layout_picture.tcl``, ``PICTURE_VIEW=placement``).
+- ``release_2.rst``: ``make signoff`` from a clean checkout with an empty build folder, the
+  ECO's full reroute with the clock nets' spacing rule, and the release run; placement
+  picture ``release_2_placement.png``.
 
 3 Bench figures
 ===============

@@ -9,20 +9,17 @@ host snoops within a fixed latency. An AXI4-Lite slave on the north edge holds t
 configuration, status and counters. The block is hardened flat in ASAP7 at 1.0 GHz, with
 `clk_core`, a divided `clk_ctl` and `clk_scan`, in the modes `func` and `shift`.
 
-![Placement of run release-1: the 18 SRAMs in pairs with their channels, the cells around them](runs/release_1_placement.png)
+![Placement of run release-2: the 18 SRAMs in pairs with their channels, the cells around them](runs/release_2_placement.png)
 
-The block is **not signed off** and release 1.0 has not been made. The last run, release-1,
-ran `make signoff` from a clean checkout (commit 55b3dfb for synthesis to routing, e2948c4
-from the ECO on; `runs/release_1.rst`) and `signoff run --release` on its database. Its
-verdict is SIGNOFF FAIL: routing and drc fail on 105 corner-spacing markers that the ECO's
-held-wire route left beside the wires it kept, the static IR drop is open on the pending
-row of the SRAM power, and the record lacked one figure. Every other check of the command
-passes, among them slack (setup +20.0 ps at SS, hold +5.1 ps at FF in both modes), LVS,
-equivalence, gate-level simulation, mutants and the planted faults. Every own check
-passes but the check of the hand-off views, whose SPEF lacked the parasitics of 654
-drivers on this run's database. The ECO now routes the whole block again by default, as in run full-5, whose
-verdict was SIGNOFF OPEN with only the IR drop open. The RTL is frozen. The figures below
-name their run (see `runs/README.rst`).
+The last run, release-2, ran `make signoff` from a clean checkout of commit 321c4f1 with an
+empty build folder (`runs/release_2.rst`), and `signoff run --release` on its final
+database. `make signoff` ends SIGNOFF OPEN: 29 checks pass and only the static IR drop is
+open, on the pending row of the SRAM power (`signoff/pending`, reason 'tool:'). The release
+run ends SIGNOFF FAIL on that same check alone, because the release bars count an open row
+as a failure. Every own check passes, the own IR check at the specification's 1.2 mW per
+SRAM among them. The block is therefore **not signed off** while that row stays open (see
+Release 1.0 below). The RTL is frozen. The figures below name their run (see
+`runs/README.rst`).
 
 ## Targets and results
 
@@ -30,39 +27,59 @@ The specification's targets are compared below with the latest measured result.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS with 5% OCV | met, worst +20.0 ps, routed and extracted | release-1 |
-| hold | met at SS and FF, both modes | met; worst +5.1 ps at FF in func and in shift | release-1 |
+| clock | 1.0 GHz, setup at SS with 5% OCV | met, worst +20.3 ps, routed and extracted | release-2 |
+| hold | met at SS and FF, both modes | met; worst +4.5 ps at FF in func and in shift | release-2 |
 | clk_ctl | 2.0 ns | met in func at SS, TT and FF: setup +305 ps, hold +3.3 ps at worst | clean-2 |
-| full-line rate, scaled to 16 sets | at most 4.5 cycles per line | 8.22 x 8 / 16 = 4.11 | release-1 |
-| partial-line rate, scaled to 16 sets | at most 9.0 cycles per line | 17.36 x 8 / 16 = 8.68 | release-1 |
-| ingress to request | at most 4 cycles | 4 | release-1 |
-| snoop to response | at most 4 cycles | 3 | release-1 |
-| snoop to data | at most 6 cycles | 5 | release-1 |
-| coverage | 90% lines and branches | 100% lines, 98.7% branches | release-1 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control | release-1 |
-| planted faults of the design review | each fails the bench or its check | 14 of 14 caught | release-1 |
-| no control output unknown after reset | four-state Icarus run | pass | release-1 |
-| scan shift through every chain | 16 chains, final netlist | pass | release-1 |
-| bench on both netlists | every run, random and all-ones starts | 24 of 24 | release-1 |
-| synthesised size | at most 1.5 x 100,000 planned cells | 47,183 logic cells | release-1 |
-| starting utilisation | 52% (cells, taps and macros) | 51.90% | release-1 |
-| outline | 1.5:1, long side north-south | core 121.392 x 181.440 um (1.495), die_area_um2 23,352.3 | release-1 |
-| routing layers | signals M1 to M7, M8 and M9 power | M2 to M7 | release-1 |
-| routing and DRC | no marker | 105 corner-spacing markers (routing check), 47 in the DRC deck's 50 windows; none in run full-5 | release-1 |
-| global-route overflow | none | 0 | release-1 |
-| SLVT share | at most 28% of cells | 8.61% | release-1 |
-| instance count | about 50,000 | 51,927 at synthesis, 63,278 placed | release-1 |
-| insertion delay | 350 ps clk_core, 420 ps clk_ctl | 316.5 ps and 289.6 ps, latest arrival with OCV at SS | release-1 |
-| skew | 80 ps outside scheduled offsets | clk_core 61.8 ps at SS, 51.8 ps at FF; clk_ctl 3.6 ps | release-1 |
-| scheduled offsets | at most 100 ps | 36 SRAM clock pins, largest 65.8 ps | release-1 |
-| hold buffers | at most 10% of cell area | 223.1 um2, 2.68% | release-1 |
-| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.57% VDD, 2.48% VSS (own check); sign-off check 12.6% and 12.2% at 6.6 mW per SRAM | release-1 |
-| power | reported | 141.6 mW at TT with the bench's activity | release-1 |
-| sign-off | pass at every corner | SIGNOFF FAIL: routing, drc, record; ir open (tool); 26 checks pass | release-1 |
+| full-line rate, scaled to 16 sets | at most 4.5 cycles per line | 8.22 x 8 / 16 = 4.11 | release-2 |
+| partial-line rate, scaled to 16 sets | at most 9.0 cycles per line | 17.36 x 8 / 16 = 8.68 | release-2 |
+| ingress to request | at most 4 cycles | 4 | release-2 |
+| snoop to response | at most 4 cycles | 3 | release-2 |
+| snoop to data | at most 6 cycles | 5 | release-2 |
+| coverage | 90% lines and branches | 100% lines, 98.7% branches | release-2 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control | release-2 |
+| planted faults of the design review | each fails the bench or its check | 14 of 14 caught | release-2 |
+| no control output unknown after reset | four-state Icarus run | pass | release-2 |
+| scan shift through every chain | 16 chains, final netlist | pass | release-2 |
+| bench on both netlists | every run, random and all-ones starts | 24 of 24 | release-2 |
+| synthesised size | at most 1.5 x 100,000 planned cells | 47,183 logic cells | release-2 |
+| starting utilisation | 52% (cells, taps and macros) | 51.90% | release-2 |
+| outline | 1.5:1, long side north-south | core 121.392 x 181.440 um (1.495), die_area_um2 23,352.3 | release-2 |
+| routing layers | signals M1 to M7, M8 and M9 power | M2 to M7 | release-2 |
+| routing and DRC | no marker | none in the routing check; DRC deck clean on its 50 windows | release-2 |
+| global-route overflow | none | 0 | release-2 |
+| SLVT share | at most 28% of cells | 8.60% | release-2 |
+| instance count | about 50,000 | 51,927 at synthesis, 63,278 placed | release-2 |
+| insertion delay | 350 ps clk_core, 420 ps clk_ctl | 325.8 ps and 294.4 ps, latest arrival with OCV at SS | release-2 |
+| skew | 80 ps outside scheduled offsets | clk_core 65.8 ps at SS, 56.2 ps at FF; clk_ctl 3.7 ps | release-2 |
+| scheduled offsets | at most 100 ps | 36 SRAM clock pins, largest 67.1 ps | release-2 |
+| hold buffers | at most 10% of cell area | 223.1 um2, 2.68% | release-2 |
+| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.57% VDD, 2.49% VSS (own check); sign-off check 12.6% and 12.2% at 6.6 mW per SRAM | release-2 |
+| power | reported | 141.6 mW at TT with the bench's activity | release-2 |
+| sign-off | pass at every corner | SIGNOFF OPEN: 29 checks pass, ir open (tool); release run SIGNOFF FAIL on ir alone | release-2 |
 
 The SRAM has a typical view only. Its delays at SS and FF are the typical ones with a 10%
 derate, so slack on paths into and out of the SRAMs, and the sign-off check's drop, which
 uses the view's power, are estimates.
+
+## Release 1.0
+
+Release 1.0 is the hand-off of the commit that records run release-2 (`runs/release_2.rst`),
+whose figures all come from that run: `make signoff` from a clean checkout of commit 321c4f1
+with an empty build folder, and `signoff run signoff/wcb.toml --release` on the same final
+database. The release run's verdict, as it came: SIGNOFF FAIL, 29 checks passed, failed: ir.
+
+- Closed in this run: every check of the command but ir (slack, routing, DRC, LVS,
+  equivalence, gate-level simulation, bench, coverage, mutants, planted faults, clocks,
+  constraints, goals and record among them), every own check, and the views check of the
+  hand-off views against the sign-off run. The skew schedule (`doc/skew_schedule.rst`), the
+  hold-buffer budget (`doc/hold_budget.rst`) and the tables of the integration notes
+  (`doc/integration_tables.rst`) were generated from this run.
+- Open: the static IR drop, on the pending row of the SRAM power (reason 'tool:'); the own
+  check at 1.2 mW per SRAM stands in and passes. The block is not signed off while that
+  row is open.
+- Weak points, listed: hold at FF is +4.5 ps against the Vt stage's 6 ps aim (eight paths
+  under the aim had no slower cell left); mutant 16 survives, believed equivalent at the
+  ports; every figure on a path through an SRAM is an estimate on its typical-only view.
 
 ## RTL freeze
 
@@ -96,8 +113,9 @@ view, which the kit's placeholder view already puts at 5.45 mW, so it judges 6.6
 SRAM. Until that is settled, `scripts/ir_drop.tcl` stands in for it with 1.2 mW per SRAM
 and the command's own power for every other cell; the item stays open in
 `signoff/pending` with a reason starting 'tool:'. It was tried again with signoff 1.6d
-in runs full-4, full-5 and release-1 with the same result (12.6%). The own check passes in run
-release-1 with 2.57% on VDD and 2.48% on VSS (3.0 and 3.6 mV of margin).
+in runs full-4, full-5, release-1 and release-2 with the same result (12.6% and 12.2%). The
+own check passes in run release-2 with 2.57% on VDD and 2.49% on VSS (3.0 and 3.6 mV of
+margin).
 
 ## Use
 
@@ -116,8 +134,8 @@ the floorplan and scan check. It ends with a line `ci: N passed, N failed`.
 | `make eco`, `make eco-fix`, `make vt` | repair of the routed database at SS and FF and a full reroute (`build/backend/5_eco.odb`), or with `ECO_REROUTE=0` the changed nets routed around the held wires of all the others and a second round for the nets under the first round's markers (`5_eco_fixed.odb`); then flavour swaps without rerouting (`5_vt.odb`), which `make final` reads |
 | `make checks` | the project's own checks on the final database (clock report, hold buffers, Vt mix, outline, four-state run, scan shift), and with `ECO_REROUTE=0` the check of the ECO's held wires with its bad input |
 | `make check-ir`, `make check-bad-inputs`, `make check-ir-bad-input` | the own IR-drop check at 1.2 mW per SRAM (after a sign-off run), and each own check on a bad input |
-| `make handoff` | after a sign-off run: the skew schedule, hold-buffer budget and integration tables in `build/reports/` (`make handoff-doc` copies them into `doc/`), and the views check in a fresh OpenSTA with its bad inputs; `HANDOFF_RUN` names the run; about 5 minutes (run full-5) |
-| `make signoff` | every stage from synthesis to the views, the own checks, the whole `signoff run` and the own IR check, then `make handoff`; about 2.5 hours on 8 threads from the floorplan (run full-4) |
+| `make handoff` | after a sign-off run: the skew schedule, hold-buffer budget and integration tables in `build/reports/` (`make handoff-doc` copies them into `doc/`), and the views check in a fresh OpenSTA with its bad inputs; `HANDOFF_RUN` names the run; about 10 minutes (run release-2) |
+| `make signoff` | every stage from synthesis to the views, the own checks, the whole `signoff run` and the own IR check, then `make handoff`; about 7 hours on 8 threads from an empty build folder, two of them in each detailed route (run release-2) |
 
 ## Repository
 
