@@ -96,11 +96,15 @@ passed on the RTL and on both netlists.
      - bench run ``+test=resets``: a core reset with one bank idle and holding lines,
        every counter and entry checked, and the core-reset clearing check (a random
        start state, each bank once idle and once busy, every item that the core reset
-       clears observed at the ports after a reset of 8 cycles); sign-off fault
-       ``bank_gate_closed_in_core_reset`` (caught). The gate enable without the reset
-       term alone (sign-off mutant 16) is not caught: a bank that holds lines keeps its
-       gate open and takes the reset, and an idle bank keeps only state that no port
-       shows (testbench README, section 5)
+       clears observed at the ports after a reset of 8 cycles), a core reset with each
+       bank idle at its gate, and the RTL's reset checks (every register that the core
+       reset clears asserted at its reset value when the reset ends); sign-off faults
+       ``bank_gate_closed_in_core_reset`` and ``bank1_gate_not_forced_in_core_reset``
+       (both caught). The gate enable without the reset term alone (sign-off mutant 16)
+       shows at no port: a bank that holds lines keeps its gate open and takes the reset,
+       and an idle bank keeps only state that no port shows. The reset checks catch it as
+       a planted fault; the mutants check runs without assertions, so it survives there
+       (testbench README, section 5)
    * - R7
      - The AXI4-Lite ports are timed against ``clk_ctl``, but neither the clock nor its
        phase leaves the block. A master that divides ``clk_core`` itself can start one

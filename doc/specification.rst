@@ -117,8 +117,8 @@ control domain is in reset.
 The resets act as follows:
 
 - ``rst_core_n`` alone clears the line table, pipelines, queues, credit counters, order
-  tracker and counters. The host is reset with it. ``clk_ctl`` keeps running, and the
-  registers stay readable.
+  tracker and counters, as listed below. The host is reset with it. ``clk_ctl`` keeps
+  running, and the registers stay readable.
 - ``rst_ctl_n`` alone clears the AXI4-Lite slave and the control registers. The core
   keeps running.
 - With both asserted, the divider is held and ``clk_ctl`` stops with a fixed phase. The
@@ -127,6 +127,39 @@ The resets act as follows:
 Each reset must be held low for at least 8 ``clk_core`` cycles. The derivation, the
 outputs held during each reset and the first access after each reset are given in
 section 9 of the interface specification.
+
+The core reset clears these registers, in both banks whether a bank's clock gate was
+open or closed as the reset began:
+
+===================  ========================================================================
+unit                 registers and their reset values
+===================  ========================================================================
+line table           each entry's state (invalid) and its request-pending, RdOwn,
+                     fill-pending, pulled and full bits (0)
+bank pipeline        the M stage's valid, beat, fill and allocate flags and the byte-valid
+                     bypass flag (0)
+ingress              the queue count, both pointers and ``wst_ready`` (0)
+fill buffer          both entries' valid and waiting bits, the pointers and the merge flag
+                     (0); the ``h2d_data`` credits owed (2) and the credit output (0)
+ownership engine     the picked request and release, the ``d2h_req`` outputs, the request
+                     credits and port credit (0); the ``h2d_rsp`` credits owed (4) and the
+                     credit output (0)
+snoop responder      the queue count, the port flags, the ``d2h_rsp`` outputs and the
+                     response credits (0); the ``h2d_snp`` credits owed (4) and the credit
+                     output (0)
+egress               the read and data flags, the ``d2h_data`` outputs, the data credits and
+                     port credit (0)
+order tracker        each entry's token, each stream's occupied bit and the pop flag (0)
+counters             the event flags, the nine counts, their shadows and
+                     LINES_IN_FLIGHT's count and shadow (0); the lines-idle flag (1); the
+                     SNAPSHOT and error-clear samples (0); the core's copy of ENABLE (1);
+                     the first error (0)
+===================  ========================================================================
+
+Tags, stream IDs, UQIDs, next pointers, list tails, queue entries and data are not reset: each is
+written before it is read. The RTL asserts at each release of the core reset that every
+register in the table holds its reset value (concurrent assertions, in simulation only;
+synthesis reads none).
 
 3.3 Modes
 ---------
@@ -182,8 +215,9 @@ macro are used.
 ---------------
 
 Each entry holds its tag, its state, the stream ID, whether its request is RdOwn or
-ItoMWr, a fill-pending bit, a request-pending bit, the UQID of its GO_WritePull and the
-next pointer of its stream's list. The states are listed below.
+ItoMWr, a fill-pending bit, a request-pending bit, a pulled bit (its GO_WritePull has
+arrived), a full bit (all 64 bytes written), the UQID of its GO_WritePull and the next
+pointer of its stream's list. The states are listed below.
 
 ========  ==========================================  ===============  ==========================
 state     entered when                                beats            left when
@@ -630,15 +664,16 @@ plusargs                                   content
 ``+test=registers``                        register map, ENABLE, each error code, SNAPSHOT conservation under traffic
 ``+test=resets``                           each reset alone and both, at the minimum length, in mid-traffic, in each
                                            cycle of a transfer between clocks, first access after each, and every
-                                           item that a core reset clears, with one bank idle and one busy
+                                           item that a core reset clears, with one bank idle at its clock gate and
+                                           the other busy, and with one bank holding lines and the other busy
 ``+test=random``                           random lines, masks, streams and snoops, round trips of 100 to 150
 ``+test=random +seed=2 +round_trip=40``    the same with another seed and round trips of 40 to 60
 ``+test=counterexamples``                  the traffic cases of section 8.1, each with its snoops moved by -2 to +2
                                            cycles, and each once more against the reference model's output
 =========================================  ==========================================================================
 
-All twelve runs pass at 8 sets per bank, in 178,646 cycles of ``clk_core``. Over all runs
-Verilator counts 122 of 122 RTL lines and 187 of 190 branches. The figures printed by the
+All twelve runs pass at 8 sets per bank, in 179,596 cycles of ``clk_core``. Over all runs
+the sign-off coverage check counts 614 of 614 RTL lines and 233 of 236 branches. The figures printed by the
 runs are listed below, and the throughput limits are 4.5 x 16 / S and 9.0 x 16 / S
 cycles per line.
 

@@ -221,4 +221,16 @@ module wcb_bank_pipeline
     .read_data       (read_data)
   );
 
+  // ----------------------------------------------------------------------------
+  // Reset check
+  // ----------------------------------------------------------------------------
+  // When the core reset is released, every register above that it clears holds its
+  // reset value. The synchroniser's output rises at time zero, before any clock
+  // edge, which is its start and not a release. Synthesis reads no assertions,
+  // so this is for simulation only.
+  reset_merge_valid: assert property (@(posedge reset_n) $time == 0 || merge_valid == 1'b0);
+  reset_merge_beat: assert property (@(posedge reset_n) $time == 0 || merge_beat == 1'b0);
+  reset_merge_fill: assert property (@(posedge reset_n) $time == 0 || merge_fill == 1'b0);
+  reset_merge_allocate: assert property (@(posedge reset_n) $time == 0 || merge_allocate == 1'b0);
+
 endmodule

@@ -72,4 +72,13 @@ module wcb_byte_valid_store
     .read_data     (read_mask)
   );
 
+  // ----------------------------------------------------------------------------
+  // Reset check
+  // ----------------------------------------------------------------------------
+  // When the core reset is released, every register above that it clears holds its
+  // reset value. The synchroniser's output rises at time zero, before any clock
+  // edge, which is its start and not a release. Synthesis reads no assertions,
+  // so this is for simulation only.
+  reset_bypass: assert property (@(posedge reset_n) $time == 0 || bypass == 1'b0);
+
 endmodule

@@ -210,4 +210,35 @@ module wcb_counters (
     end
   end
 
+  // ----------------------------------------------------------------------------
+  // Reset check
+  // ----------------------------------------------------------------------------
+  // When the core reset is released, every register above that it clears holds its
+  // reset value. The synchroniser's output rises at time zero, before any clock
+  // edge, which is its start and not a release. Synthesis reads no assertions,
+  // so this is for simulation only.
+  reset_count: assert property (@(posedge core_reset_n) $time == 0
+    || (count[ACCEPTED_BEATS] == '0 && count[ACCEPTED_LINES] == '0 && count[RETIRED_LINES] == '0
+        && count[REQUEST_RDOWN] == '0 && count[REQUEST_ITOMWR] == '0 && count[REQUEST_EVICT] == '0
+        && count[SNOOP_HITS] == '0 && count[SNOOP_FORWARDS] == '0 && count[REPLAYS] == '0));
+  reset_shadow: assert property (@(posedge core_reset_n) $time == 0
+    || (shadow[ACCEPTED_BEATS] == '0 && shadow[ACCEPTED_LINES] == '0 && shadow[RETIRED_LINES] == '0
+        && shadow[REQUEST_RDOWN] == '0 && shadow[REQUEST_ITOMWR] == '0 && shadow[REQUEST_EVICT] == '0
+        && shadow[SNOOP_HITS] == '0 && shadow[SNOOP_FORWARDS] == '0 && shadow[REPLAYS] == '0));
+  reset_event_pulse: assert property (@(posedge core_reset_n) $time == 0 || event_pulse == '0);
+  reset_error_pending: assert property (@(posedge core_reset_n) $time == 0 || error_pending == 1'b0);
+  reset_lines_in_flight: assert property (@(posedge core_reset_n) $time == 0 || lines_in_flight == '0);
+  reset_lines_idle: assert property (@(posedge core_reset_n) $time == 0 || lines_idle == 1'b1);
+  reset_snapshot_sampled: assert property (@(posedge core_reset_n) $time == 0 || snapshot_sampled == 1'b0);
+  reset_snapshot_previous: assert property (@(posedge core_reset_n) $time == 0 || snapshot_previous == 1'b0);
+  reset_snapshot_load: assert property (@(posedge core_reset_n) $time == 0 || snapshot_load == 1'b0);
+  reset_clear_sampled: assert property (@(posedge core_reset_n) $time == 0 || clear_sampled == 1'b0);
+  reset_clear_previous: assert property (@(posedge core_reset_n) $time == 0 || clear_previous == 1'b0);
+  reset_error_clear: assert property (@(posedge core_reset_n) $time == 0 || error_clear == 1'b0);
+  reset_core_enable: assert property (@(posedge core_reset_n) $time == 0 || core_enable == 1'b1);
+  reset_shadow_in_flight: assert property (@(posedge core_reset_n) $time == 0 || shadow_in_flight == '0);
+  reset_error_valid: assert property (@(posedge core_reset_n) $time == 0 || error_valid == 1'b0);
+  reset_error_code: assert property (@(posedge core_reset_n) $time == 0 || error_code == '0);
+  reset_error_cqid: assert property (@(posedge core_reset_n) $time == 0 || error_cqid == '0);
+
 endmodule

@@ -142,4 +142,20 @@ module wcb_egress
     end
   end
 
+  // ----------------------------------------------------------------------------
+  // Reset check
+  // ----------------------------------------------------------------------------
+  // When the core reset is released, every register above that it clears holds its
+  // reset value. The synchroniser's output rises at time zero, before any clock
+  // edge, which is its start and not a release. Synthesis reads no assertions,
+  // so this is for simulation only.
+  reset_read_valid: assert property (@(posedge reset_n) $time == 0 || read_valid == 1'b0);
+  reset_data_valid: assert property (@(posedge reset_n) $time == 0 || data_valid == 1'b0);
+  reset_d2h_data_valid: assert property (@(posedge reset_n) $time == 0 || d2h_data_valid == 1'b0);
+  reset_d2h_data_uqid: assert property (@(posedge reset_n) $time == 0 || d2h_data_uqid == '0);
+  reset_d2h_data_bogus: assert property (@(posedge reset_n) $time == 0 || d2h_data_bogus == 1'b0);
+  reset_d2h_data_payload: assert property (@(posedge reset_n) $time == 0 || d2h_data_payload == '0);
+  reset_port_credit: assert property (@(posedge reset_n) $time == 0 || port_credit == 1'b0);
+  reset_credits: assert property (@(posedge reset_n) $time == 0 || credits == '0);
+
 endmodule

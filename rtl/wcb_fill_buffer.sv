@@ -111,4 +111,20 @@ module wcb_fill_buffer
   assign bank_pending[1] = (entry_valid[0] && entry_cqid[0][CQID_BITS-1])
                            || (entry_valid[1] && entry_cqid[1][CQID_BITS-1]);
 
+  // ----------------------------------------------------------------------------
+  // Reset check
+  // ----------------------------------------------------------------------------
+  // When the core reset is released, every register above that it clears holds its
+  // reset value. The synchroniser's output rises at time zero, before any clock
+  // edge, which is its start and not a release. Synthesis reads no assertions,
+  // so this is for simulation only.
+  reset_entry_valid: assert property (@(posedge reset_n) $time == 0 || entry_valid == '0);
+  reset_entry_waiting: assert property (@(posedge reset_n) $time == 0 || entry_waiting == '0);
+  reset_write_pointer: assert property (@(posedge reset_n) $time == 0 || write_pointer == 1'b0);
+  reset_issue_pointer: assert property (@(posedge reset_n) $time == 0 || issue_pointer == 1'b0);
+  reset_merging: assert property (@(posedge reset_n) $time == 0 || merging == 1'b0);
+  reset_merge_pointer: assert property (@(posedge reset_n) $time == 0 || merge_pointer == 1'b0);
+  reset_credits_owed: assert property (@(posedge reset_n) $time == 0 || credits_owed == 2'(DEPTH));
+  reset_h2d_data_credit: assert property (@(posedge reset_n) $time == 0 || h2d_data_credit == 1'b0);
+
 endmodule

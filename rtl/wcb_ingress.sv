@@ -150,4 +150,16 @@ module wcb_ingress
     end
   end
 
+  // ----------------------------------------------------------------------------
+  // Reset check
+  // ----------------------------------------------------------------------------
+  // When the core reset is released, every register above that it clears holds its
+  // reset value. The synchroniser's output rises at time zero, before any clock
+  // edge, which is its start and not a release. Synthesis reads no assertions,
+  // so this is for simulation only.
+  reset_count: assert property (@(posedge reset_n) $time == 0 || count == '0);
+  reset_write_pointer: assert property (@(posedge reset_n) $time == 0 || write_pointer == 1'b0);
+  reset_read_pointer: assert property (@(posedge reset_n) $time == 0 || read_pointer == 1'b0);
+  reset_ready: assert property (@(posedge reset_n) $time == 0 || ready == 1'b0);
+
 endmodule

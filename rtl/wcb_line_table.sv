@@ -399,4 +399,18 @@ module wcb_line_table
   assign entry_stream = stream;
   assign entry_uqid   = uqid;
 
+  // ----------------------------------------------------------------------------
+  // Reset check
+  // ----------------------------------------------------------------------------
+  // When the core reset is released, every register above that it clears holds its
+  // reset value. The synchroniser's output rises at time zero, before any clock
+  // edge, which is its start and not a release. Synthesis reads no assertions,
+  // so this is for simulation only.
+  reset_state: assert property (@(posedge reset_n) $time == 0 || state == '0);
+  reset_requested: assert property (@(posedge reset_n) $time == 0 || requested == '0);
+  reset_rdown: assert property (@(posedge reset_n) $time == 0 || rdown == '0);
+  reset_fill_pending: assert property (@(posedge reset_n) $time == 0 || fill_pending == '0);
+  reset_pulled: assert property (@(posedge reset_n) $time == 0 || pulled == '0);
+  reset_full: assert property (@(posedge reset_n) $time == 0 || full == '0);
+
 endmodule

@@ -113,4 +113,15 @@ module wcb_order_tracker
     end
   end
 
+  // ----------------------------------------------------------------------------
+  // Reset check
+  // ----------------------------------------------------------------------------
+  // When the core reset is released, every register above that it clears holds its
+  // reset value. The synchroniser's output rises at time zero, before any clock
+  // edge, which is its start and not a release. Synthesis reads no assertions,
+  // so this is for simulation only.
+  reset_pop_valid: assert property (@(posedge reset_n) $time == 0 || pop_valid == 1'b0);
+  reset_token: assert property (@(posedge reset_n) $time == 0 || token == '0);
+  reset_occupied: assert property (@(posedge reset_n) $time == 0 || occupied == '0);
+
 endmodule

@@ -337,4 +337,24 @@ module wcb_ownership_engine
     end
   end
 
+  // ----------------------------------------------------------------------------
+  // Reset check
+  // ----------------------------------------------------------------------------
+  // When the core reset is released, every register above that it clears holds its
+  // reset value. The synchroniser's output rises at time zero, before any clock
+  // edge, which is its start and not a release. Synthesis reads no assertions,
+  // so this is for simulation only.
+  reset_picked_valid: assert property (@(posedge reset_n) $time == 0 || picked_valid == 1'b0);
+  reset_picked_evict: assert property (@(posedge reset_n) $time == 0 || picked_evict == 1'b0);
+  reset_d2h_req_valid: assert property (@(posedge reset_n) $time == 0 || d2h_req_valid == 1'b0);
+  reset_d2h_req_opcode: assert property (@(posedge reset_n) $time == 0 || d2h_req_opcode == '0);
+  reset_d2h_req_address: assert property (@(posedge reset_n) $time == 0 || d2h_req_address == '0);
+  reset_d2h_req_cqid: assert property (@(posedge reset_n) $time == 0 || d2h_req_cqid == '0);
+  reset_port_credit: assert property (@(posedge reset_n) $time == 0 || port_credit == 1'b0);
+  reset_request_credits: assert property (@(posedge reset_n) $time == 0 || request_credits == '0);
+  reset_release_picked_valid: assert property (@(posedge reset_n) $time == 0 || release_picked_valid == 1'b0);
+  reset_port_valid: assert property (@(posedge reset_n) $time == 0 || port_valid == 1'b0);
+  reset_credits_owed: assert property (@(posedge reset_n) $time == 0 || credits_owed == 3'(RESPONSE_DEPTH));
+  reset_h2d_rsp_credit: assert property (@(posedge reset_n) $time == 0 || h2d_rsp_credit == 1'b0);
+
 endmodule

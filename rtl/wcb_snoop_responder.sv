@@ -241,4 +241,21 @@ module wcb_snoop_responder
     end
   end
 
+  // ----------------------------------------------------------------------------
+  // Reset check
+  // ----------------------------------------------------------------------------
+  // When the core reset is released, every register above that it clears holds its
+  // reset value. The synchroniser's output rises at time zero, before any clock
+  // edge, which is its start and not a release. Synthesis reads no assertions,
+  // so this is for simulation only.
+  reset_port_valid: assert property (@(posedge reset_n) $time == 0 || port_valid == 1'b0);
+  reset_port_credit: assert property (@(posedge reset_n) $time == 0 || port_credit == 1'b0);
+  reset_queue_count: assert property (@(posedge reset_n) $time == 0 || queue_count == '0);
+  reset_d2h_rsp_valid: assert property (@(posedge reset_n) $time == 0 || d2h_rsp_valid == 1'b0);
+  reset_d2h_rsp_opcode: assert property (@(posedge reset_n) $time == 0 || d2h_rsp_opcode == 1'b0);
+  reset_d2h_rsp_uqid: assert property (@(posedge reset_n) $time == 0 || d2h_rsp_uqid == '0);
+  reset_response_credits: assert property (@(posedge reset_n) $time == 0 || response_credits == '0);
+  reset_credits_owed: assert property (@(posedge reset_n) $time == 0 || credits_owed == 3'(DEPTH));
+  reset_h2d_snp_credit: assert property (@(posedge reset_n) $time == 0 || h2d_snp_credit == 1'b0);
+
 endmodule

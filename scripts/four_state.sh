@@ -53,7 +53,7 @@ for library in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,S
     case $library in *_250407.*) continue ;; esac
     library_reads+="read_liberty -lib -overwrite $library; "
 done
-yosys -q -l "$work/query.log" -p "$library_reads read_slang --top $top ${sources[*]};
+yosys -q -l "$work/query.log" -p "$library_reads read_slang --top $top --ignore-assertions ${sources[*]};
     tee -q -o $work/cells.txt stat; tee -q -o $work/outputs.txt select -list $top/o:*" >/dev/null 2>&1 \
     || stop "elaboration of the RTL (see $work/query.log)"
 mapfile -t cells < <(grep -o '[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' "$work/cells.txt" | sort -u)
@@ -68,7 +68,9 @@ sed 's|.*/||' "$work/outputs.txt" | grep -E '(valid|ready|credit|opcode|bogus|br
 # ----------------------------------------------------------------------------
 # Build and run
 # ----------------------------------------------------------------------------
-iverilog -g2012 -o "$work/four_state.vvp" -s wcb_four_state \
+# Icarus has no concurrent assertions: the RTL's reset checks are left out here
+# (-gsupported-assertions) and run in the Verilator bench.
+iverilog -g2012 -gsupported-assertions -o "$work/four_state.vvp" -s wcb_four_state \
     scripts/wcb_four_state.sv "${sources[@]}" "$work/cells.v" >"$work/iverilog.log" 2>&1 \
     || stop "Icarus build (see $work/iverilog.log)"
 

@@ -180,6 +180,13 @@ fails = "bench"
 patch = "tests/cases/faults/bank_gate_closed_in_core_reset.patch"
 fails = "bench"
 
+# Row R6 in the form of mutant 16: no port shows it, and the mutants check
+# simulates the RTL without its assertions, so only this item runs the bench
+# with the RTL's reset checks on that change.
+[[fault]]
+patch = "tests/cases/faults/bank1_gate_not_forced_in_core_reset.patch"
+fails = "bench"
+
 # Row S5 cannot be seen in a zero-delay simulation, so the crossings check must
 # catch it. The build synthesises the patched RTL and writes the linked netlist
 # to files.odb. The clean run of crossings needs a database there too: CI writes

@@ -2761,6 +2761,77 @@ module wcb_tb;
     check_counters(what);
   endtask
 
+  // Core reset with one bank idle at its clock gate (Design Review R6, mutant 16). Lines
+  // to that bank, full and partial, run to their write-back, so that its invalid entries
+  // keep the request, RdOwn, pull and full bits of their last lines and nothing for the
+  // bank waits in a port, pipeline or read register: its gate is closed. The other bank is
+  // then given beats in every pipeline stage. The RTL's reset checks read every register
+  // that the core reset clears, in both banks, when a reset of the minimum length ends
+  // (on the RTL only; a netlist has no assertions). At the ports, the counters and STATUS
+  // read their reset values, and each line of the idle bank sent again takes the lowest
+  // free way of its set and requests once.
+  task automatic idle_gate_case(bit idle_bank);
+    bit [29:0] idle_lines [$];
+    bit [29:0] base;
+    bit [29:0] a;
+    bit [1:0]  way_count [bit [4:0]];
+    bit [6:0]  expected_cqid [bit [29:0]];
+    string     what;
+
+    what = $sformatf("core reset with bank %0d idle at its gate", idle_bank);
+    base = 30'h0c00_0000 + 30'(idle_bank) * 30'h20_0000;
+
+    // the idle bank: two lines in each set, every other one full, all written back
+    for (int j = 0; j < 16; j++) begin
+      a = address_in_entry({idle_bank, 4'(j % 8)}, base + 30'(j) * 30'h400 + 30'(rand_range(0, 255)) * 30'h4);
+      line_of(a).round_trip = rand_range(4, 24);
+      send_beat(a, (j % 2 == 0) ? 64'hffff_ffff_ffff_ffff : partial_mask(), 4'(j));
+      idle_lines.push_back(a);
+    end
+    wait_quiet(2000, {what, ": lines before the reset"});
+    cycles(8);
+
+    // the busy bank: beats to new lines up to the reset
+    for (int j = 0; j < 12; j++) begin
+      a = address_in_entry({!idle_bank, 4'(j % 8)}, base + 30'h10_0000 + 30'(j) * 30'h400);
+      line_of(a).round_trip = rand_range(4, 12);
+      send_beat(a, (j % 3 == 0) ? 64'hffff_ffff_ffff_ffff : partial_mask(), 4'(j));
+    end
+    while (west_queue.size() > 0 || west_presenting) @(ticked);
+    cycles(rand_range(0, 2));
+
+    // core reset of the minimum length
+    rst_core_n = 0;
+    cycles(8);
+    rst_core_n = 1;
+    cycles(16);
+    axi_write(REG_SNAPSHOT, 32'h1);
+    for (int i = 0; i < 10; i++) expect_register(12'(REG_ACCEPTED_BEATS + 4 * i), 32'h0, {what, ": counter after the reset"});
+    expect_register(REG_ERROR, 32'h0, {what, ": ERROR after the reset"});
+    expect_register(REG_STATUS, 32'h3, {what, ": STATUS after the reset"});
+
+    // the idle bank's lines again: the lowest free way and one request each
+    foreach (idle_lines[i]) begin
+      bit [4:0] prefix;
+      prefix = entry_prefix(idle_lines[i], sets);
+      if (!way_count.exists(prefix)) way_count[prefix] = 0;
+      expected_cqid[idle_lines[i]] = {prefix, way_count[prefix]};
+      way_count[prefix]++;
+      send_beat(idle_lines[i], (i % 2 == 0) ? partial_mask() : 64'hffff_ffff_ffff_ffff, 4'(i));
+    end
+    wait_quiet(3000, {what, ": lines of the idle bank after the reset"});
+    foreach (idle_lines[i]) begin
+      LineRecord line;
+      line = line_of(idle_lines[i]);
+      if (line.requests_seen != 1)
+        fail($sformatf("%s: line %h made %0d requests after the reset", what, idle_lines[i], line.requests_seen));
+      else if (line.cqid != expected_cqid[idle_lines[i]])
+        fail($sformatf("%s: line %h took CQID %h after the reset, the lowest free way gives %h", what, idle_lines[i],
+                       line.cqid, expected_cqid[idle_lines[i]]));
+    end
+    check_counters(what);
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit [29:0] a;
@@ -2915,7 +2986,11 @@ module wcb_tb;
       if (line_of(a).requests_seen != 1) fail($sformatf("line %h of the idle bank made %0d requests after the reset", a, line_of(a).requests_seen));
     end
 
-    // every item cleared by the core reset, each bank idle once and busy once
+    // every register cleared by the core reset, each bank idle at its gate once and busy once
+    idle_gate_case(1);
+    idle_gate_case(0);
+
+    // every item cleared by the core reset, each bank holding lines once and busy once
     clearing_case(1, 0);
     clearing_case(0, 1);
 
