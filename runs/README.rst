@@ -27,6 +27,7 @@ full-4     0a1b733     sign-off        +5.1       0             +2.4    0       
 full-5     843813d     sign-off        +20.0      0             +3.7    0         0      8,286.9     62,668
 release-1  e2948c4     sign-off        +20.0      0             +5.1    0         105    8,330.6     63,278
 release-2  321c4f1     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
+release-3  1908348     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
 =========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
 
 The RTL runs of the testbench, the sign-off checks and the project's own checks are
@@ -88,6 +89,10 @@ release-1     55b3dfb,    make signoff from a clean checkout,   SIGNOFF FAIL: ro
 release-2     321c4f1     make signoff from a clean checkout    SIGNOFF OPEN: ir only (pending, tool); the
                           (empty build), full reroute ECO,      release run fails on ir alone; every own check
                           then signoff run --release            passes, views check within 0.8 ps
+release-3     1908348     make signoff on a copy of the build   SIGNOFF OPEN: ir only (pending, tool; lock
+                          of release-2 after the RTL's reset    passed alone); release run fails on ir alone;
+                          checks (same netlist, no stage after  every figure equal to release-2's; faults 15 of
+                          synthesis ran), signoff --release     15, mutants 29 of 30; every own check passes
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final
@@ -127,6 +132,8 @@ The records below give the cause and the fix of each deciding run.
 - ``release_2.rst``: ``make signoff`` from a clean checkout with an empty build folder, the
   ECO's full reroute with the clock nets' spacing rule, and the release run; placement
   picture ``release_2_placement.png``.
+- ``release_3.rst``: the RTL's reset checks, the same netlist, and ``make signoff`` and the
+  release run on release-2's layout.
 
 3 Bench figures
 ===============

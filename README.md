@@ -11,36 +11,41 @@ configuration, status and counters. The block is hardened flat in ASAP7 at 1.0 G
 
 ![Placement of run release-2: the 18 SRAMs in pairs with their channels, the cells around them](runs/release_2_placement.png)
 
-The last run, release-2, ran `make signoff` from a clean checkout of commit 321c4f1 with an
-empty build folder (`runs/release_2.rst`), and `signoff run --release` on its final
-database. `make signoff` ends SIGNOFF OPEN: 29 checks pass and only the static IR drop is
-open, on the pending row of the SRAM power (`signoff/pending`, reason 'tool:'). The release
-run ends SIGNOFF FAIL on that same check alone, because the release bars count an open row
-as a failure. Every own check passes, the own IR check at the specification's 1.2 mW per
-SRAM among them. The block is therefore **not signed off** while that row stays open (see
-Release 1.0 below). The RTL is frozen. The figures below name their run (see
+The layout is that of run release-2, `make signoff` from a clean checkout of commit 321c4f1
+with an empty build folder (`runs/release_2.rst`). The RTL has since gained reset checks
+(assertions, which synthesis does not read): the netlist synthesised from it is
+byte-identical, so run release-3 (`runs/release_3.rst`) ran `make signoff` at commit
+1908348 on a copy of release-2's build, where synthesis reran and no later stage did, and
+then every check. Both runs end SIGNOFF OPEN with every figure equal: all checks pass but
+the static IR drop, which is open on the pending row of the SRAM power (`signoff/pending`,
+reason 'tool:'). The release runs end SIGNOFF FAIL on that same check alone, because the
+release bars count an open row as a failure. Every own check passes, the own IR check at
+the specification's 1.2 mW per SRAM among them. The block is therefore **not signed off**
+while that row stays open (see Release 1.1 below). The RTL is frozen; its one change since
+the freeze adds assertions only. The figures below name their run (see
 `runs/README.rst`).
 
 ## Targets and results
 
-The specification's targets are compared below with the latest measured result.
+The specification's targets are compared below with the latest measured result. The
+layout's figures were made by run release-2 and measured again, equal, in run release-3.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock | 1.0 GHz, setup at SS with 5% OCV | met, worst +20.3 ps, routed and extracted | release-2 |
 | hold | met at SS and FF, both modes | met; worst +4.5 ps at FF in func and in shift | release-2 |
 | clk_ctl | 2.0 ns | met in func at SS, TT and FF: setup +305 ps, hold +3.3 ps at worst | clean-2 |
-| full-line rate, scaled to 16 sets | at most 4.5 cycles per line | 8.22 x 8 / 16 = 4.11 | release-2 |
-| partial-line rate, scaled to 16 sets | at most 9.0 cycles per line | 17.36 x 8 / 16 = 8.68 | release-2 |
-| ingress to request | at most 4 cycles | 4 | release-2 |
-| snoop to response | at most 4 cycles | 3 | release-2 |
-| snoop to data | at most 6 cycles | 5 | release-2 |
-| coverage | 90% lines and branches | 100% lines, 98.7% branches | release-2 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control | release-2 |
-| planted faults of the design review | each fails the bench or its check | 14 of 14 caught | release-2 |
-| no control output unknown after reset | four-state Icarus run | pass | release-2 |
+| full-line rate, scaled to 16 sets | at most 4.5 cycles per line | 8.22 x 8 / 16 = 4.11 | release-3 |
+| partial-line rate, scaled to 16 sets | at most 9.0 cycles per line | 17.36 x 8 / 16 = 8.68 | release-3 |
+| ingress to request | at most 4 cycles | 4 | release-3 |
+| snoop to response | at most 4 cycles | 3 | release-3 |
+| snoop to data | at most 6 cycles | 5 | release-3 |
+| coverage | 90% lines and branches | 100% lines, 98.7% branches | release-3 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control | release-3 |
+| planted faults of the design review | each fails the bench or its check | 15 of 15 caught | release-3 |
+| no control output unknown after reset | four-state Icarus run | pass | release-3 |
 | scan shift through every chain | 16 chains, final netlist | pass | release-2 |
-| bench on both netlists | every run, random and all-ones starts | 24 of 24 | release-2 |
+| bench on both netlists | every run, random and all-ones starts | 24 of 24 | release-3 |
 | synthesised size | at most 1.5 x 100,000 planned cells | 47,183 logic cells | release-2 |
 | starting utilisation | 52% (cells, taps and macros) | 51.90% | release-2 |
 | outline | 1.5:1, long side north-south | core 121.392 x 181.440 um (1.495), die_area_um2 23,352.3 | release-2 |
@@ -55,11 +60,24 @@ The specification's targets are compared below with the latest measured result.
 | hold buffers | at most 10% of cell area | 223.1 um2, 2.68% | release-2 |
 | static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.57% VDD, 2.49% VSS (own check); sign-off check 12.6% and 12.2% at 6.6 mW per SRAM | release-2 |
 | power | reported | 141.6 mW at TT with the bench's activity | release-2 |
-| sign-off | pass at every corner | SIGNOFF OPEN: 29 checks pass, ir open (tool); release run SIGNOFF FAIL on ir alone | release-2 |
+| sign-off | pass at every corner | SIGNOFF OPEN: 28 checks pass (lock passed alone), ir open (tool); release run SIGNOFF FAIL on ir alone | release-3 |
 
 The SRAM has a typical view only. Its delays at SS and FF are the typical ones with a 10%
 derate, so slack on paths into and out of the SRAMs, and the sign-off check's drop, which
 uses the view's power, are estimates.
+
+## Release 1.1
+
+Release 1.1 is the hand-off of the commit that records run release-3 (`runs/release_3.rst`).
+It adds to release 1.0 the RTL's reset checks (72 assertions of every register that the
+core reset clears, at its reset value when the reset ends) and a bench case with each bank
+idle at its clock gate, and plants mutant 16's change as a fifteenth fault, which the
+reset checks catch. The synthesised netlist, and so the layout and every hand-off view,
+are those of release 1.0. Run release-3 repeated every check on that layout: `make
+signoff` SIGNOFF OPEN (28 passed, ir open on the pending 'tool:' row, lock not applicable
+and passed alone), and the release run SIGNOFF FAIL on ir alone. The block is not signed
+off while that row is open. Mutant 16 still survives the mutants check, which simulates
+without assertions.
 
 ## Release 1.0
 
@@ -79,7 +97,7 @@ database. The release run's verdict, as it came: SIGNOFF FAIL, 29 checks passed,
   row is open.
 - Weak points, listed: hold at FF is +4.5 ps against the Vt stage's 6 ps aim (eight paths
   under the aim had no slower cell left); mutant 16 survives, believed equivalent at the
-  ports; every figure on a path through an SRAM is an estimate on its typical-only view.
+  ports (caught since release 1.1 by the RTL's reset checks as a planted fault); every figure on a path through an SRAM is an estimate on its typical-only view.
 
 ## RTL freeze
 
@@ -113,9 +131,9 @@ view, which the kit's placeholder view already puts at 5.45 mW, so it judges 6.6
 SRAM. Until that is settled, `scripts/ir_drop.tcl` stands in for it with 1.2 mW per SRAM
 and the command's own power for every other cell; the item stays open in
 `signoff/pending` with a reason starting 'tool:'. It was tried again with signoff 1.6d
-in runs full-4, full-5, release-1 and release-2 with the same result (12.6% and 12.2%). The
-own check passes in run release-2 with 2.57% on VDD and 2.49% on VSS (3.0 and 3.6 mV of
-margin).
+in runs full-4, full-5, release-1, release-2 and release-3 with the same result (12.6% and
+12.2%). The own check passes in runs release-2 and release-3 with 2.57% on VDD and 2.49% on
+VSS (3.0 and 3.6 mV of margin).
 
 ## Use
 
