@@ -142,8 +142,8 @@ ingress              the queue count, both pointers and ``wst_ready`` (0)
 fill buffer          both entries' valid and waiting bits, the pointers and the merge flag
                      (0); the ``h2d_data`` credits owed (2) and the credit output (0)
 ownership engine     the picked request and release, the ``d2h_req`` outputs, the request
-                     credits and port credit (0); the ``h2d_rsp`` credits owed (4) and the
-                     credit output (0)
+                     credits and port credit, the ``h2d_rsp`` port register's valid flag
+                     (0); the ``h2d_rsp`` credits owed (4) and the credit output (0)
 snoop responder      the queue count, the port flags, the ``d2h_rsp`` outputs and the
                      response credits (0); the ``h2d_snp`` credits owed (4) and the credit
                      output (0)
