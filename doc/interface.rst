@@ -436,7 +436,7 @@ map is given below.
 ======  ===============  =======  ===========  ==========================================================================================
 offset  name             access   reset        contents
 ======  ===============  =======  ===========  ==========================================================================================
-0x000   ID               RO       0x5743_4201  block identifier and version
+0x000   ID               RO       0x5743_4202  [31:8] block identifier (0x574342), [7:0] version
 0x004   CONFIG           RO       see below    [7:0] SETS_PER_BANK, [11:8] ways (4), [15:12] banks (2), [27:16] lines (8 x SETS_PER_BANK)
 0x008   ENABLE           RW       0x1          [0] accept beats
 0x00C   STATUS           RO                    [0] core out of reset, [1] no lines in flight, [2] error captured
@@ -452,10 +452,15 @@ offset  name             access   reset        contents
 0x03C   SNOOP_HITS       RO       0            snoops that found a valid entry, drain included
 0x040   SNOOP_FORWARDS   RO       0            RspIFwdM responses
 0x044   REPLAYS          RO       0            RspIHitI answers to owned lines
+0x048   SNOOPS           RO       0            snoops sampled on ``h2d_snp``, hits and misses
 ======  ===============  =======  ===========  ==========================================================================================
 
 CONFIG reads 0x0040_2408 as built, with 8 sets per bank, and 0x0080_2410 with 16. Unused bits of
 every register read 0.
+
+SNOOPS was added in release 1.3. In release 1.2 and earlier 0x048 is unmapped and reads 0,
+and ID reads 0x5743_4201, so software tells the two netlists apart by the version field
+(0x01 or 0x02).
 
 Clearing ENABLE stops the west port. ``wst_ready`` is 0 no later than 8 ``clk_core``
 cycles after the write response is accepted, and lines already in flight complete
@@ -463,11 +468,12 @@ normally. Setting it again lets
 beats in within the same time.
 
 The counters are 32 bits wide, wrap at 2\ :sup:`32`, run on ``clk_core`` and are cleared
-only by ``rst_core_n``. Registers 0x020 to 0x044 read shadows of the counters, which a
+only by ``rst_core_n``. Registers 0x020 to 0x048 read shadows of the counters, which a
 write to SNAPSHOT loads, all in the same ``clk_core`` cycle. A read accepted after the
 write response of a SNAPSHOT write returns the values copied by that write. Because the
 copy is taken in one cycle, every snapshot satisfies ACCEPTED_LINES = RETIRED_LINES +
-LINES_IN_FLIGHT.
+LINES_IN_FLIGHT and SNOOP_HITS <= SNOOPS. SNOOPS counts each snoop as it is sampled,
+before its lookup, and SNOOP_HITS over SNOOPS gives the snoop hit rate.
 
 ERROR holds the first unexpected host message (section 11) until it is cleared by
 writing 1 to bit 31. Later errors are ignored while bit 31 is 1. When several errors

@@ -150,10 +150,10 @@ snoop responder      the queue count, the port flags, the ``d2h_rsp`` outputs an
 egress               the read and data flags, the ``d2h_data`` outputs, the data credits and
                      port credit (0)
 order tracker        each entry's token, each stream's occupied bit and the pop flag (0)
-counters             the event flags, the nine counts, their shadows and
-                     LINES_IN_FLIGHT's count and shadow (0); the lines-idle flag (1); the
-                     SNAPSHOT and error-clear samples (0); the core's copy of ENABLE (1);
-                     the first error (0)
+counters             the event flags, the nine event counts, the snoop count (SNOOPS), their
+                     shadows and LINES_IN_FLIGHT's count and shadow (0); the lines-idle flag
+                     (1); the SNAPSHOT and error-clear samples (0); the core's copy of
+                     ENABLE (1); the first error (0)
 ===================  ========================================================================
 
 Tags, stream IDs, UQIDs, next pointers, list tails, queue entries and data are not reset: each is
@@ -321,6 +321,11 @@ A snoop that waits at the head of the queue, for a fill or for a ``d2h_rsp`` or
 ``d2h_data`` credit, holds every later snoop. Host responses are still applied meanwhile,
 so a snoop held by a missing credit can look up after a GO that was sampled later. The
 host contract keeps that case out (section 4.5).
+
+Every snoop is counted in SNOOPS, whatever its lookup finds. The counter is driven by the
+valid flag of the ``h2d_snp`` port register, so it counts the snoop one edge after its
+sampling edge. A hit is counted only after the lookup has completed, which keeps
+SNOOP_HITS no greater than SNOOPS in every snapshot.
 
 4.5 Cases settled by the protocol models
 ----------------------------------------
@@ -689,9 +694,10 @@ figure                              value  limit
 ``random_line_cycles``              12.06  reported
 ==================================  =====  ========
 
-The conservation check (accepted lines equal retired lines plus lines in flight) is
-applied at every snapshot. The workload streams start at the first line of their
-buffers, so unaligned windows are exercised only by the random runs. No run overrides
+The conservation check (accepted lines equal retired lines plus lines in flight) and the
+check that SNOOP_HITS does not exceed SNOOPS are applied at every snapshot. The workload
+streams start at the first line of their buffers, so unaligned windows are exercised only
+by the random runs. No run overrides
 the size. On the RTL every run starts from the simulator's initial values, and a random
 start state is left to the gate-level runs.
 
@@ -716,3 +722,8 @@ the flow through placement with an early sign-off of the placed database, and th
 floorplan check.
 ``make signoff`` rebuilds the design from a clean checkout to GDS and runs the full
 command and the scripts above.
+
+Release 1.3 adds the SNOOPS register (ECO 1) by an edit of the routed database of release
+1.2, not by a new run of the flow. The RTL and the flow are kept as they were, so
+``make signoff`` still rebuilds release 1.2, and the ECO has a sign-off configuration of
+its own (``wcb_eco1``) that compares its layout with that of release 1.2.

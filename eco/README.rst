@@ -64,8 +64,21 @@ one corner a session. Parasitics are the release's extraction for the nets that 
 estimate for the changed nets. The resizer stops on a dont_touch cell, so start cells stay free during the repair;
 afterwards a start cell keeps a new master only of the same width (a flavour swap) and the rest return to their
 own size. ``make eco1-route`` removes the wires of every net whose pins changed, routes those nets globally
-(``set_nets_to_route``) and in detail, places fill and connects the supplies. ``make eco1-final`` runs the release's
-final stage in ``build/eco1/backend``.
+(``set_nets_to_route``) and in detail, places fill and connects the supplies. The other nets keep their wires and
+their guides from the release. ``global_route -start_incremental`` of this OpenROAD (26Q2) takes no routes from the
+guides of a database read from disk: in a trial on the repaired database it saw a demand of 0 and rerouted 0 of the
+1,275 changed nets after their pins were reconnected, so the stage routes the changed nets by name instead. The
+global router then does not count the other nets' usage, and the detailed router settles what overlaps.
+``make eco1-final`` runs the release's final stage in ``build/eco1/backend``.
+
+``make eco-views`` writes the hand-off views of the ECO's database into ``build/eco1/views`` with the release's view
+scripts. ``make eco-signoff`` runs every stage from the release's final database, then ``signoff run
+signoff/wcb_eco1.toml`` beside the own checks on the ECO's database, netlist, chains and patched RTL
+(``eco1-checks``), then the skew schedule, views check and integration tables of the ECO (``eco1-handoff``, into
+``build/eco1/reports``). ``make eco1-bounds`` counts the cells of the release's cones of the changed register
+inputs, the bound on the cells that the sweep may remove. ``make eco1-frozen`` writes the ``[frozen]`` table,
+``signoff/wcb_eco1_frozen.toml``, from the edit's lists of added and removed cells. ``make ci-eco`` is the CI step:
+the patched sources, their synthesis, and the ECO configuration's lock, design and bench checks.
 
 4 Sign-off
 ----------

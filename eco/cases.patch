@@ -75,6 +75,52 @@ index 715679c..2760c7d 100644
 +  SNOOPS           0
  release order (timing dependent, nominal run)
    stream  0 0x2000 0x2040 0x2080 0x20c0 0x2100 0x2100 0x2140 0x2140 0x2180 0x2180 0x21c0 0x21c0
+diff --git a/tests/cases/snoop_misses_back_to_back.expected b/tests/cases/snoop_misses_back_to_back.expected
+new file mode 100644
+index 0000000..c826fbb
+--- /dev/null
++++ b/tests/cases/snoop_misses_back_to_back.expected
+@@ -0,0 +1,20 @@
++traffic tests/cases/snoop_misses_back_to_back.traffic
++sets_per_bank 8
++memory
++  0x0005000 bank 0 set  5 999897969594939291908f8e8d8c8b8a898887868584838281807f7e7d7c7b7a797877767574737271706f6e6d6c6b6a69686766656463624746454443424140
++  0x0005040 bank 0 set  1 595857565554535251504f4e4d4c4b4a494847464544434241403f3e3d3c3b3a393837363534333231302f2e2d2c2b2a504f4e4d4c4b4a4921201f1e1d1c1b1a
++counters
++  ACCEPTED_BEATS   2
++  ACCEPTED_LINES   2
++  RETIRED_LINES    2
++  LINES_IN_FLIGHT  0
++  REQ_RDOWN        2
++  REQ_ITOMWR       0
++  REQ_DIRTYEVICT   0
++  SNOOP_HITS       2
++  SNOOP_FORWARDS   2
++  REPLAYS          0
++  SNOOPS           4
++release order
++  stream  0 0x5000
++  stream  1 0x5040
+diff --git a/tests/cases/snoop_misses_back_to_back.traffic b/tests/cases/snoop_misses_back_to_back.traffic
+new file mode 100644
+index 0000000..0871af5
+--- /dev/null
++++ b/tests/cases/snoop_misses_back_to_back.traffic
+@@ -0,0 +1,14 @@
++# Two lines snooped back to back at their GOs, and two snoops sampled back to
++# back that miss, on lines that no beat writes. SNOOPS counts all four snoops
++# and SNOOP_HITS only the two that find their lines.
++
++set round_trip 20
++set fill_lead 1
++set memory 0x5a
++
++beat      0 0 0x05000 0x00000000000000ff 0x40
++beat      1 1 0x05040 0x000000000000ff00 0x41
++snoop 0x05000 after go 0x05000 0
++snoop 0x05040 after go 0x05040 0
++snoop     4 0x05800
++snoop     5 0x05840
 diff --git a/tests/cases/snoop_waits_for_fill.expected b/tests/cases/snoop_waits_for_fill.expected
 index 4251ab1..1b7cbea 100644
 --- a/tests/cases/snoop_waits_for_fill.expected

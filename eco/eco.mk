@@ -12,7 +12,7 @@ ECO1_OUT               := $(ECO1_DIR)/backend
 ECO1_SCRIPTS           := eco/scripts
 ECO1_PATCHES           := eco/rtl.patch eco/tb.patch eco/cases.patch
 ECO1_PREFIX            := eco1_
-ECO1_THREADS           := 4
+ECO1_THREADS           := 8
 
 ECO1_SETUP_MARGIN_PS   := 5
 ECO1_HOLD_MARGIN_SS_PS := 3
@@ -127,7 +127,8 @@ $(ECO1_DIR)/stamps/route: $(ECO1_OUT)/repair_ff.odb eco1-stamp-force
 
 $(ECO1_OUT)/5_vt.odb: $(ECO1_DIR)/stamps/route
 	env FLOW_HOME=$(FLOW_HOME) ECO_OUT=$(ECO1_OUT) ECO_INPUT=repair_ff ECO_OUTPUT=route \
-	    ECO_LIB_DIR=$(BACKEND_OUT)/lib ECO_SDC=$(BACKEND_FUNC_SDC) \
+	    ECO_LIB_DIR=$(BACKEND_OUT)/lib ECO_SDC=$(BACKEND_FUNC_SDC) ECO_START_CELLS=$(ECO1_OUT)/start_cells.txt \
+	    ECO_ROUTE_LOG=$(ECO1_OUT)/logs/route.log \
 	    ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" ROUTE_DRT_ITERATIONS=$(ROUTE_DRT_ITERATIONS) \
 	    ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	    $(ECO1_RUN) -log $(ECO1_OUT)/logs/route.log $(ECO1_SCRIPTS)/eco_route.tcl
@@ -153,3 +154,100 @@ $(ECO1_OUT)/6_final.odb: $(ECO1_DIR)/stamps/final
 	    $(ECO1_RUN) -log $(ECO1_OUT)/logs/final.log $(BACKEND_SCRIPTS)/final.tcl
 
 eco1-final: $(ECO1_OUT)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# Views of the ECO database
+# ----------------------------------------------------------------------------
+# The release's view scripts, run on the ECO's final database, as in
+# flow/backend.mk.
+ECO1_VIEWS             := $(ECO1_DIR)/views
+ECO1_VIEWS_ENV          = FLOW_HOME=$(FLOW_HOME) BACKEND_OUT=$(ECO1_OUT) BACKEND_FUNC_SDC=$(BACKEND_FUNC_SDC) \
+                          VIEWS_OUT=$(ECO1_VIEWS) TMPDIR=/tmp
+
+.PHONY: eco-views eco-signoff eco1-checks eco1-handoff eco1-frozen eco1-bounds ci-eco
+
+$(ECO1_DIR)/stamps/views: $(ECO1_OUT)/6_final.odb eco1-stamp-force
+	$(call backend_stamp,$(ECO1_OUT)/6_final.odb $(ECO1_OUT)/6_final.gds $(BACKEND_SCRIPTS)/views.tcl \
+	    $(BACKEND_SCRIPTS)/views_sdc.tcl $(BACKEND_FUNC_SDC) $(BACKEND_SHIFT_SDC) $(BACKEND_VIEWS) \
+	    $(BACKEND_PLATFORM)/rcx_patterns.rules,,openroad -version)
+
+$(ECO1_VIEWS)/wcb_TT.lib: $(ECO1_DIR)/stamps/views
+	@mkdir -p $(ECO1_VIEWS) $(ECO1_OUT)/logs
+	rm -f $(ECO1_VIEWS)/*
+	grep -v '^set_driving_cell' $(BACKEND_FUNC_SDC) > $(ECO1_OUT)/views_func.sdc
+	cp $(ECO1_OUT)/6_final.gds $(ECO1_VIEWS)/wcb.gds
+	for corner in SS FF TT; do \
+	    env $(ECO1_VIEWS_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(ECO1_OUT)/views_func.sdc \
+	        VIEW_ABSTRACT=$$([ $$corner = TT ] && echo 1 || echo 0) \
+	        $(ECO1_RUN) -log $(ECO1_OUT)/logs/views_$$corner.log $(BACKEND_SCRIPTS)/views.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+	    env $(ECO1_VIEWS_ENV) VIEW_MODE=$$mode \
+	        VIEW_SDC_IN=$$([ $$mode = func ] && echo $(BACKEND_FUNC_SDC) || echo $(BACKEND_SHIFT_SDC)) \
+	        VIEW_SDC_OUT=$(ECO1_VIEWS)/wcb_$$mode.sdc \
+	        $(ECO1_RUN) -log $(ECO1_OUT)/logs/views_sdc_$$mode.log $(BACKEND_SCRIPTS)/views_sdc.tcl || exit 1; \
+	done
+
+eco-views: $(ECO1_VIEWS)/wcb_TT.lib
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+# Writes the [frozen] table of signoff/wcb_eco1.toml from the edit's lists of
+# added and removed cells. Rerun it and commit the file when the edit changes.
+eco1-frozen: $(ECO1_OUT)/5_vt.odb
+	python3 $(ECO1_SCRIPTS)/frozen_table.py $(ECO1_OUT)/added_cells.txt $(ECO1_OUT)/removed_cells.txt \
+	    signoff/wcb_eco1_frozen.toml
+
+# Cells of the release's cones of the changed register inputs, the bound on
+# the cells that the sweep may remove ([[goal]] in signoff/wcb_eco1.toml).
+eco1-bounds: $(ECO1_DIR)/diff.json
+	python3 -c 'import json, sys; [print(c["instance"].replace("[", "\\[").replace("]", "\\]"), c["pin"]) \
+	    for c in json.load(open(sys.argv[1]))["changed_inputs"] if c["instance"] != "port"]' $< \
+	    > $(ECO1_DIR)/changed_inputs.txt
+	BOUNDS_DATABASE=$(BACKEND_OUT)/6_final.odb BOUNDS_INPUTS=$(ECO1_DIR)/changed_inputs.txt \
+	    BOUNDS_OUTPUT=$(ECO1_DIR)/bounds.txt $(ECO1_RUN) $(ECO1_SCRIPTS)/eco_bounds.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO
+# ----------------------------------------------------------------------------
+# The own checks on the ECO's database, netlist and chains. Their scratch
+# folders are those of the release's checks, so the two never run at once.
+ECO1_CHECK_OUT         := $(ECO1_DIR)/checks
+ECO1_REPORTS           := $(ECO1_DIR)/reports
+ECO1_CHECK_VARS         = CHECK_OUT=$(ECO1_CHECK_OUT) CHECK_BACKEND=$(ECO1_OUT) \
+                          CHECK_HOLD_START=$(BACKEND_OUT)/4_cts_setup.odb \
+                          CHECK_SCAN_NETLIST=$(ECO1_OUT)/6_final.v CHECK_SCAN_CHAINS=$(ECO1_OUT)/scan_chains.tsv
+ECO1_RTL_CHANGED        = $(addprefix $(ECO1_SRC)/,$(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' eco/rtl.patch))
+
+eco1-checks:
+	@mkdir -p $(ECO1_CHECK_OUT)
+	status=0; \
+	$(MAKE) -k check-clocks check-hold check-vt check-outline check-scan $(ECO1_CHECK_VARS) || status=1; \
+	scripts/four_state.sh $(ECO1_RTL_CHANGED) || status=1; \
+	exit $$status
+
+# Skew schedule, views check and integration tables of the ECO database.
+# The hold budget reads the release's stage databases and is not rerun.
+eco1-handoff:
+	$(MAKE) -k skew-schedule views-check views-check-bad-inputs integration-tables $(ECO1_CHECK_VARS) \
+	    HANDOFF_OUT=$(ECO1_REPORTS) HANDOFF_BACKEND=$(ECO1_OUT) HANDOFF_DATABASE=$(ECO1_OUT)/6_final.odb \
+	    HANDOFF_SPEF=$(ECO1_OUT)/6_final.spef HANDOFF_VIEWS=$(ECO1_VIEWS) \
+	    HANDOFF_REPORT=build/signoff/wcb_eco1/report.json HANDOFF_SIGNOFF_TIMING=build/signoff/wcb_eco1/timing
+
+# From the release's final database to the ECO's sign-off: the command and
+# the own checks side by side, then the hand-off reports.
+eco-signoff: eco1-final eco-views sram-view
+	@mkdir -p $(ECO1_CHECK_OUT)
+	status=0; \
+	$(MAKE) -k eco1-checks > $(ECO1_CHECK_OUT)/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/wcb_eco1.toml -j $(THREADS) --out build/signoff/wcb_eco1 || status=1; \
+	wait $$checks || status=1; \
+	cat $(ECO1_CHECK_OUT)/checks.log; \
+	$(MAKE) -k eco1-handoff || status=1; \
+	exit $$status
+
+# CI: the patched sources, their synthesis and the ECO configuration's
+# lock, design and bench checks.
+ci-eco: eco1-synth sram-view
+	signoff run signoff/wcb_eco1.toml --only lock,design,bench -j 2 --out build/signoff/eco1_ci
