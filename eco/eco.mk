@@ -31,7 +31,7 @@ ECO1_REPAIR_ENV         = FLOW_HOME=$(FLOW_HOME) ECO_LIB_DIR=$(BACKEND_OUT)/lib 
                           ECO_SPEF=$(ECO1_OUT)/release_kept.spef ECO_SETUP_MARGIN_PS=$(ECO1_SETUP_MARGIN_PS) \
                           ECO_ITERATIONS=$(ECO1_ITERATIONS)
 
-.PHONY: eco1-src eco1-synth eco1-diff eco1-edit eco1-repair eco1-route eco1-final eco1-stamp-force
+.PHONY: eco1-src eco1-synth eco1-diff eco1-edit eco1-repair eco1-route eco1-vt eco1-final eco1-stamp-force
 
 eco1-stamp-force:
 
@@ -125,7 +125,7 @@ $(ECO1_DIR)/stamps/route: $(ECO1_OUT)/repair_ff.odb eco1-stamp-force
 	$(call backend_stamp,$(ECO1_OUT)/repair_ff.odb $(ECO1_OUT)/changed_nets.txt $(ECO1_SCRIPTS)/eco_route.tcl,\
 	    $(ECO1_SETTINGS),openroad -version)
 
-$(ECO1_OUT)/5_vt.odb: $(ECO1_DIR)/stamps/route
+$(ECO1_OUT)/route.odb: $(ECO1_DIR)/stamps/route
 	env FLOW_HOME=$(FLOW_HOME) ECO_OUT=$(ECO1_OUT) ECO_INPUT=repair_ff ECO_OUTPUT=route \
 	    ECO_LIB_DIR=$(BACKEND_OUT)/lib ECO_SDC=$(BACKEND_FUNC_SDC) ECO_START_CELLS=$(ECO1_OUT)/start_cells.txt \
 	    ECO_ROUTE_LOG=$(ECO1_OUT)/logs/route.log \
@@ -133,9 +133,42 @@ $(ECO1_OUT)/5_vt.odb: $(ECO1_DIR)/stamps/route
 	    ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	    $(ECO1_RUN) -log $(ECO1_OUT)/logs/route.log $(ECO1_SCRIPTS)/eco_route.tcl
 	cp $(ECO1_OUT)/route_drc.rpt $(ECO1_OUT)/5_eco_fixed_drc.rpt
-	cp $(ECO1_OUT)/route.odb $@
 
-eco1-route: $(ECO1_OUT)/5_vt.odb
+eco1-route: $(ECO1_OUT)/route.odb
+
+# ----------------------------------------------------------------------------
+# Vt swaps
+# ----------------------------------------------------------------------------
+# The release's Vt stage on the routed ECO, with its margins: SS setup, FF
+# hold, SS setup again, then the swaps applied. Every start cell is listed as
+# protected, so only the ECO's own cells change flavour. The estimate of the
+# repair missed the counter's carry chain by 50 ps once routed (run eco1-1).
+ECO1_VT_ENV             = FLOW_HOME=$(FLOW_HOME) BACKEND_OUT=$(ECO1_OUT) BACKEND_FUNC_SDC=$(BACKEND_FUNC_SDC) \
+                          TMPDIR=/tmp VT_SETUP_MARGIN_PS=$(VT_SETUP_MARGIN_PS) VT_HOLD_MARGIN_PS=$(VT_HOLD_MARGIN_PS) \
+                          VT_ITERATIONS=$(VT_ITERATIONS) VT_INPUT=route VT_SPEF=5_vt
+
+$(ECO1_DIR)/stamps/vt: $(ECO1_OUT)/route.odb eco1-stamp-force
+	$(call backend_stamp,$(ECO1_OUT)/route.odb $(ECO1_OUT)/start_cells.txt $(BACKEND_SCRIPTS)/eco_vt.tcl \
+	    $(BACKEND_SCRIPTS)/reference_delays.tcl $(BACKEND_FUNC_SDC) $(BACKEND_VIEWS) \
+	    $(BACKEND_PLATFORM)/rcx_patterns.rules,$(VT_SETTINGS) threads=$(ECO1_THREADS),openroad -version)
+
+$(ECO1_OUT)/5_vt.odb: $(ECO1_DIR)/stamps/vt
+	rm -rf $(ECO1_OUT)/lib $(ECO1_OUT)/kit $(ECO1_OUT)/5_vt.spef $(ECO1_OUT)/vt_*.tsv
+	ln -s $(CURDIR)/$(BACKEND_OUT)/lib $(ECO1_OUT)/lib
+	ln -s $(CURDIR)/$(BACKEND_OUT)/kit $(ECO1_OUT)/kit
+	sed 's/$$/\tstart/' $(ECO1_OUT)/start_cells.txt > $(ECO1_OUT)/vt_start.tsv
+	env $(ECO1_VT_ENV) VT_APPLY=0 VT_CORNER=ss VT_SETUP=1 VT_HOLD=0 VT_TABLES= VT_PROTECT=vt_start.tsv \
+	    VT_OUTPUT=vt_ss $(ECO1_RUN) -log $(ECO1_OUT)/logs/vt_ss.log $(BACKEND_SCRIPTS)/eco_vt.tcl
+	env $(ECO1_VT_ENV) VT_APPLY=0 VT_CORNER=ff VT_SETUP=0 VT_HOLD=1 VT_TABLES=vt_ss.tsv \
+	    VT_PROTECT="vt_start.tsv vt_ss.tsv" VT_OUTPUT=vt_ff \
+	    $(ECO1_RUN) -log $(ECO1_OUT)/logs/vt_ff.log $(BACKEND_SCRIPTS)/eco_vt.tcl
+	env $(ECO1_VT_ENV) VT_APPLY=0 VT_CORNER=ss VT_SETUP=1 VT_HOLD=0 VT_TABLES="vt_ss.tsv vt_ff.tsv" \
+	    VT_PROTECT="vt_start.tsv vt_ff.tsv" VT_OUTPUT=vt_ss2 \
+	    $(ECO1_RUN) -log $(ECO1_OUT)/logs/vt_ss2.log $(BACKEND_SCRIPTS)/eco_vt.tcl
+	env $(ECO1_VT_ENV) VT_APPLY=1 VT_TABLES="vt_ss.tsv vt_ff.tsv vt_ss2.tsv" VT_OUTPUT=5_vt \
+	    $(ECO1_RUN) -log $(ECO1_OUT)/logs/vt.log $(BACKEND_SCRIPTS)/eco_vt.tcl
+
+eco1-vt: $(ECO1_OUT)/5_vt.odb
 
 # ----------------------------------------------------------------------------
 # Final layout
@@ -164,7 +197,7 @@ ECO1_VIEWS             := $(ECO1_DIR)/views
 ECO1_VIEWS_ENV          = FLOW_HOME=$(FLOW_HOME) BACKEND_OUT=$(ECO1_OUT) BACKEND_FUNC_SDC=$(BACKEND_FUNC_SDC) \
                           VIEWS_OUT=$(ECO1_VIEWS) TMPDIR=/tmp
 
-.PHONY: eco-views eco-signoff eco1-checks eco1-handoff eco1-frozen eco1-bounds ci-eco
+.PHONY: eco-views eco-signoff eco1-checks eco1-handoff eco1-frozen eco1-bounds eco1-picture ci-eco
 
 $(ECO1_DIR)/stamps/views: $(ECO1_OUT)/6_final.odb eco1-stamp-force
 	$(call backend_stamp,$(ECO1_OUT)/6_final.odb $(ECO1_OUT)/6_final.gds $(BACKEND_SCRIPTS)/views.tcl \
@@ -251,3 +284,8 @@ eco-signoff: eco1-final eco-views sram-view
 # lock, design and bench checks.
 ci-eco: eco1-synth sram-view
 	signoff run signoff/wcb_eco1.toml --only lock,design,bench -j 2 --out build/signoff/eco1_ci
+
+# Picture of the new cells on the final database, for runs/.
+eco1-picture: $(ECO1_OUT)/6_final.odb
+	PICTURE_DATABASE=$< PICTURE_START_CELLS=$(ECO1_OUT)/start_cells.txt PICTURE_OUTPUT=$(ECO1_DIR)/eco_1.png \
+	    $(ECO1_RUN) $(ECO1_SCRIPTS)/eco_picture.tcl
