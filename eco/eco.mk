@@ -143,12 +143,14 @@ eco1-route: $(ECO1_OUT)/route.odb
 # hold, SS setup again, then the swaps applied. Every start cell is listed as
 # protected, so only the ECO's own cells change flavour. The estimate of the
 # repair missed the counter's carry chain by 50 ps once routed (run eco1-1).
+# Then the rail vias under the router's M3 shorts are taken out.
 ECO1_VT_ENV             = FLOW_HOME=$(FLOW_HOME) BACKEND_OUT=$(ECO1_OUT) BACKEND_FUNC_SDC=$(BACKEND_FUNC_SDC) \
                           TMPDIR=/tmp VT_SETUP_MARGIN_PS=$(VT_SETUP_MARGIN_PS) VT_HOLD_MARGIN_PS=$(VT_HOLD_MARGIN_PS) \
                           VT_ITERATIONS=$(VT_ITERATIONS) VT_INPUT=route VT_SPEF=5_vt
 
 $(ECO1_DIR)/stamps/vt: $(ECO1_OUT)/route.odb eco1-stamp-force
 	$(call backend_stamp,$(ECO1_OUT)/route.odb $(ECO1_OUT)/start_cells.txt $(BACKEND_SCRIPTS)/eco_vt.tcl \
+	    $(ECO1_OUT)/5_eco_fixed_drc.rpt $(ECO1_SCRIPTS)/eco_rails.tcl \
 	    $(BACKEND_SCRIPTS)/reference_delays.tcl $(BACKEND_FUNC_SDC) $(BACKEND_VIEWS) \
 	    $(BACKEND_PLATFORM)/rcx_patterns.rules,$(VT_SETTINGS) threads=$(ECO1_THREADS),openroad -version)
 
@@ -165,8 +167,10 @@ $(ECO1_OUT)/5_vt.odb: $(ECO1_DIR)/stamps/vt
 	env $(ECO1_VT_ENV) VT_APPLY=0 VT_CORNER=ss VT_SETUP=1 VT_HOLD=0 VT_TABLES="vt_ss.tsv vt_ff.tsv" \
 	    VT_PROTECT="vt_start.tsv vt_ff.tsv" VT_OUTPUT=vt_ss2 \
 	    $(ECO1_RUN) -log $(ECO1_OUT)/logs/vt_ss2.log $(BACKEND_SCRIPTS)/eco_vt.tcl
-	env $(ECO1_VT_ENV) VT_APPLY=1 VT_TABLES="vt_ss.tsv vt_ff.tsv vt_ss2.tsv" VT_OUTPUT=5_vt \
+	env $(ECO1_VT_ENV) VT_APPLY=1 VT_TABLES="vt_ss.tsv vt_ff.tsv vt_ss2.tsv" VT_OUTPUT=vt \
 	    $(ECO1_RUN) -log $(ECO1_OUT)/logs/vt.log $(BACKEND_SCRIPTS)/eco_vt.tcl
+	env ECO_OUT=$(ECO1_OUT) ECO_INPUT=vt ECO_OUTPUT=5_vt ECO_MARKERS=$(ECO1_OUT)/5_eco_fixed_drc.rpt \
+	    $(ECO1_RUN) -log $(ECO1_OUT)/logs/rails.log $(ECO1_SCRIPTS)/eco_rails.tcl
 
 eco1-vt: $(ECO1_OUT)/5_vt.odb
 
