@@ -3,9 +3,11 @@
 # ----------------------------------------------------------------------------
 # The router can end a signal wire on M3 against the M3 pads of a rail via
 # stack, which it reports as a short to VDD or VSS. The stack's M2-M3 and
-# M3-M4 vias at each such marker are taken out, as in the final stage; the
-# rail keeps its vias at the other straps, 5.4 um away. The final stage's
-# own pass finds none here, since its pattern reads the layer as "M".
+# M3-M4 vias within 100 nm of each such marker are taken out, as in the
+# final stage; the rail keeps its vias at the other straps, 5.4 um away. With
+# the M3-M4 via alone taken out, the M2-M3 via's pad was left beside the wire
+# (M3 spacing, run eco1-2). The final stage's own pass finds none here, since
+# its pattern reads the layer as "M".
 read_db $::env(ECO_OUT)/$::env(ECO_INPUT).odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,6 +37,11 @@ set matched 0
 foreach marker $markers {
     lassign $marker type sources layer mx0 my0 mx1 my1
     if {$type ne "Short" || $layer ne "M3"} continue
+    set halo [expr {round(0.1 * $dbu)}]
+    set mx0 [expr {$mx0 - $halo}]
+    set my0 [expr {$my0 - $halo}]
+    set mx1 [expr {$mx1 + $halo}]
+    set my1 [expr {$my1 + $halo}]
     foreach supply {VDD VSS} {
         if {[lsearch -exact $sources "net:$supply"] < 0} continue
         set hits 0
