@@ -22,3 +22,26 @@ wcb,setup_slack_ns,0.020044
 wcb,synth_cells,51927
 wcb,timed_endpoints,37701
 wcb,wire_length_um,565647
+wcb_eco1,bench_full_line_cycles,8.22
+wcb_eco1,bench_ingress_to_request_cycles,4
+wcb_eco1,bench_partial_line_cycles,17.36
+wcb_eco1,bench_random_line_cycles,12.06
+wcb_eco1,bench_sets_per_bank,8
+wcb_eco1,bench_snoop_to_data_cycles,5
+wcb_eco1,bench_snoop_to_response_cycles,3
+wcb_eco1,cell_area_um2,8390.12
+wcb_eco1,core_area_um2,22025.4
+wcb_eco1,die_area_um2,23352.3
+wcb_eco1,excepted_endpoints,20
+wcb_eco1,exceptions,8
+wcb_eco1,full_line_cycles_at_16_sets,4.11
+wcb_eco1,hold_slack_ns,0.005202
+wcb_eco1,max_delays_ns,1
+wcb_eco1,outline_aspect,1.49466
+wcb_eco1,partial_line_cycles_at_16_sets,8.68
+wcb_eco1,period_ns,1
+wcb_eco1,power_mw,45.5643
+wcb_eco1,setup_slack_ns,0.007683
+wcb_eco1,synth_cells,52296
+wcb_eco1,timed_endpoints,37957
+wcb_eco1,wire_length_um,581510
