@@ -678,7 +678,10 @@ plusargs                                   content
 =========================================  ==========================================================================
 
 All twelve runs pass at 8 sets per bank, in 179,596 cycles of ``clk_core``. Over all runs
-the sign-off coverage check counts 614 of 614 RTL lines and 233 of 236 branches. The figures printed by the
+the sign-off coverage check counts 614 of 614 RTL lines and 233 of 236 branches. With ECO 1
+(release 1.3) the bench adds a traffic case with snoops that miss and a sweep of the
+snapshot's copy edge, and the twelve runs take 183,440 cycles; coverage is 622 of 622 lines
+and 237 of 240 branches. The figures printed by the
 runs are listed below, and the throughput limits are 4.5 x 16 / S and 9.0 x 16 / S
 cycles per line.
 

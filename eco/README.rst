@@ -33,7 +33,12 @@ file                          contents
                               scan enable and chains
 ``scripts/eco_repair.tcl``    timing repair at one corner and mode, start cells locked
 ``scripts/spef_without.py``   the release's extraction without the nets that the ECO changed
-``scripts/eco_route.tcl``     global and detailed routing of the changed nets, with the others' wires kept
+``scripts/eco_route.tcl``     global and detailed routing of the changed nets and their neighbours, the others' wires
+                              kept
+``scripts/eco_rails.tcl``     rail vias taken out under the router's M3 shorts
+``scripts/eco_bounds.tcl``    cells of the release's cones of the changed inputs, the bound on the cells removed
+``scripts/frozen_table.py``   the ``[frozen]`` table of the sign-off configuration from the edit's cell lists
+``scripts/eco_picture.tcl``   picture of the new cells on the die
 ============================  ==========================================================================================
 
 3 Stages
@@ -64,12 +69,19 @@ one corner a session. Parasitics are the release's extraction for the nets that 
 estimate for the changed nets. The resizer stops on a dont_touch cell, so start cells stay free during the repair;
 afterwards a start cell keeps a new master only of the same width (a flavour swap) and the rest return to their
 own size. ``make eco1-route`` removes the wires of every net whose pins changed, routes those nets globally
-(``set_nets_to_route``) and in detail, places fill and connects the supplies. The other nets keep their wires and
-their guides from the release. ``global_route -start_incremental`` of this OpenROAD (26Q2) takes no routes from the
+(``set_nets_to_route``) and in detail, places fill and connects the supplies. The nets on the other pins of every
+cell of a changed net, and on the pins of the start cells that touch a new cell, lose their wires as well but keep
+the release's guides, since a kept net that the router rips up beside the new wires can stop it with DRT-1231 (a pin
+without access point). Clock nets keep their wires. Should DRT-1231 still come, the stage clears the named pin's net
+and routes again, up to three times. All other nets keep their wires and guides from the release. ``global_route -start_incremental`` of this OpenROAD (26Q2) takes no routes from the
 guides of a database read from disk: in a trial on the repaired database it saw a demand of 0 and rerouted 0 of the
 1,275 changed nets after their pins were reconnected, so the stage routes the changed nets by name instead. The
 global router then does not count the other nets' usage, and the detailed router settles what overlaps.
-``make eco1-final`` runs the release's final stage in ``build/eco1/backend``.
+``make eco1-vt`` runs the release's Vt stage (``flow/scripts/eco_vt.tcl``) on the routed ECO with the release's
+margins and every start cell protected, so only the ECO's cells change flavour, and then takes out the M2-M3 and
+M3-M4 vias of each rail stack under an M3 short that the router left (``eco_rails.tcl``). The final stage has the
+same step, but its pattern reads the marker's layer as "M" and finds none, and the frozen flow scripts are left as
+they are. ``make eco1-final`` runs the release's final stage in ``build/eco1/backend``.
 
 ``make eco-views`` writes the hand-off views of the ECO's database into ``build/eco1/views`` with the release's view
 scripts. ``make eco-signoff`` runs every stage from the release's final database, then ``signoff run
@@ -90,15 +102,11 @@ bench, and compares the layout with the release's final database (``[frozen]``).
 5 Status
 --------
 
-The netlist difference, the edit and the three repair sessions have run on the final database of run release-4,
-in the build folder of that run but not as a release of the ECO: 764 cells added and 306 removed, the new registers
-on chains 0, 3 and 4. Setup at SS read +20.3 ps before the repair and +13.1 ps after it (its slew repair added 34
-buffers), and hold at FF +5.2 ps, all by estimate on the changed nets. The route stage
-then cleared the wires of 457 nets and routed 1,258 nets globally without overflow. Its first detailed route,
-beside two sign-off runs, grew to 21 GB and the kernel stopped it for lack of memory. Run again alone on 4 threads,
-the detailed router spent 20 minutes reading the database at 21 GB and ended its first pass after 26 minutes more
-with 3,403 markers; it was stopped there, before its later passes. The final stage and the sign-off configuration
-have not run yet, and whether the router kept the wires of the unchanged nets was not seen.
+Run eco1-3 (``runs/eco_1.rst``) made the ECO from a clean clone whose build folder was empty: the release was
+rebuilt first, equal to release 1.2's, and every ECO stage then ran in 1 h 03 min on 8 threads, the detailed route
+taking 42 minutes. ``make eco-signoff`` and the release run of ``signoff/wcb_eco1.toml`` ended both in SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults). The
+ECO added 801 cells and removed 306, rerouted 4,407 nets and moved or resized no start cell. Setup at SS is +7.7 ps
+in ``func`` on a kept path (+20.3 ps in the release), hold at FF +5.2 ps.
 
-The patched bench passes all twelve runs on the patched RTL (181,168 cycles) and fails on the unpatched RTL and on
-five deliberately wrong counters. Its known weaknesses are listed in ``tb/README.rst`` once the patch is applied.
+The patched bench passes all twelve runs on the patched RTL (183,440 cycles) and fails on the unpatched RTL and on
+the deliberately wrong counters listed in ``tb/README.rst`` once the patch is applied, with its known weaknesses.

@@ -29,6 +29,8 @@ release-1  e2948c4     sign-off        +20.0      0             +5.1    0       
 release-2  321c4f1     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
 release-3  1908348     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
 release-4  a60422f     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
+eco1-2     b3be4c5     ECO sign-off    +7.7       0             +5.2    0         2      8,390.1     63,773
+eco1-3     ab61a33     ECO sign-off    +7.7       0             +5.2    0         0      8,390.1     63,773
 =========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
 
 The RTL runs of the testbench, the sign-off checks and the project's own checks are
@@ -114,6 +116,17 @@ eco1-trial    a60422f     ECO 1 edit, repair and route on       764 cells added,
                           release-4's database                  SS, hold +5.2 ps at FF by estimate; detailed
                                                                 route at 21 GB, 3,403 markers after its first
                                                                 pass, stopped there
+eco1-1        6615fa0,    ECO 1 stages on release-4's           first route stopped on DRT-1231; with the
+              514dfe3     database, make eco-signoff's run      neighbour nets cleared, 4 markers; setup -37.4
+                          with --record                         ps at SS, +7.7 after 3 Vt swaps; SIGNOFF FAIL:
+                                                                routing, lvs (4 M3 shorts at rail vias)
+eco1-2        b3be4c5     rail vias taken out, final, views,    SIGNOFF FAIL: routing (2 M3 spacing markers
+                          sign-off with --record                beside kept M2-M3 vias), 28 passed; figures
+                                                                recorded
+eco1-3        dc7e36e,    clean clone, empty build folder:      release equal to release-4 byte for byte;
+              ab61a33     make final views, ECO stages, make    ECO stages 1 h 03 min; SIGNOFF PASS, 30
+                          eco-signoff, signoff --release        passed, in make eco-signoff and in the
+                                                                release run; every own check passes
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final
@@ -158,6 +171,9 @@ The records below give the cause and the fix of each deciding run.
 - ``release_4.rst``: the release rebuilt from an empty build folder, the run-time SRAM view
   without placeholder power, the IR drop and its headroom, ``make signoff`` and the release
   run.
+- ``eco_1.rst``: ECO 1, the snoop counter, made on release-4's database, its route, Vt and
+  rail stages, its sign-off from a clean clone and the release run of release 1.3; picture
+  of the new cells ``eco_1.png`` (``eco/scripts/eco_picture.tcl``).
 
 3 Bench figures
 ===============

@@ -21,7 +21,7 @@ and 2.49% on VSS against the 3% limit. Both runs end **SIGNOFF PASS**: the block
 off at commit a60422f, and release 1.2 is the commit that records the run. The RTL is
 frozen; its one change since the freeze adds assertions only. The figures below name
 their run (see `runs/README.rst`). ECO 1, which adds a snoop counter on the released
-database, is prepared in `eco/` and has not been released.
+database, is release 1.3 (section ECO 1 and release 1.3).
 
 ## Targets and results
 
@@ -65,6 +65,59 @@ The SRAM has a typical view only. Its delays at SS and FF are the typical ones w
 derate, so slack on paths into and out of the SRAMs is an estimate. Its power is the
 specification's assumption of 1.2 mW per SRAM, so the block's power and IR drop rest on it
 until the real SRAM's figure is known.
+
+## ECO 1 and release 1.3
+
+ECO 1 adds the read-only register SNOOPS at 0x048, the number of snoops accepted on
+`h2d_snp`, and steps ID's version field to 0x02. It is made on the final database of
+release 1.2 by scripted stages (`eco/`), not by a new run of the flow: the frozen RTL, bench
+and flow scripts stay as they are, the changes are patches that make applies to a copy in
+the build folder, and `make signoff` still rebuilds release 1.2. `make eco-signoff` runs
+the ECO from the release's final database to its own sign-off (`signoff/wcb_eco1.toml`,
+named `wcb_eco1`) with the own checks, and `make eco-views` writes its hand-off views. The
+record is `runs/eco_1.rst`.
+
+![The ECO's new cells (red) on the die of release 1.2](runs/eco_1.png)
+
+The ECO's targets are the `[[goal]]` entries of `signoff/wcb_eco1.toml`, derived in the
+record before its sign-off ran, and the sign-off itself. They are compared below with run
+eco1-3 (`runs/eco_1.rst`).
+
+| target | bound | result |
+|---|---|---|
+| no start cell moved or resized | `cells_moved` 0, `cells_resized` 0 | 0 and 0 |
+| cells added | at most 860: 64 registers, 700 cone gates, a repair buffer for each of the 96 changed inputs | 801 |
+| cells removed | at most 390, the release's cones of the 32 changed read-data inputs | 306 |
+| nets rerouted | at most 7,238: the 4,825 nets cleared, and half as many again | 4,407 |
+| setup, `func` | met at SS, TT and FF | +7.7, +108.6 and +147.3 ps (release 1.2: +20.3, +112.6, +150.9) |
+| setup, `shift` | met at SS, TT and FF | +870.2, +900.4 and +915.6 ps |
+| hold, `func` | met at SS, TT and FF | +15.0, +12.3 and +5.2 ps (release 1.2: +19.6, +11.9, +4.5) |
+| hold, `shift` | met at SS, TT and FF | +20.1, +12.3 and +5.2 ps |
+| insertion delay, skew | 350 ps, 80 ps outside the schedule | clk_core 326.3 ps, skew 66.1 ps at SS and 56.5 ps at FF (release 1.2: 325.8, 65.8, 56.2) |
+| scan shift | every chain of the final netlist | pass; chains 0, 3 and 4 at 554, 537 and 540 flops, the longest 554 (523) |
+| SNOOPS in the bench | exact where the traffic cases give the outcome, SNOOP_HITS <= SNOOPS in every snapshot, cleared by the reset run | 12 runs pass, 183,440 cycles; a new case with misses |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 98.75% branches; 29 of 30 and 20 of 20 |
+| sign-off | every check passes | SIGNOFF PASS, 30 passed (not applicable: antenna, rebuilt, levels, faults), in `make eco-signoff` and in the release run |
+
+Run eco1-3 made the ECO from a clean clone whose build folder was empty. The release was
+rebuilt first and equals release 1.2 byte for byte in its netlists, DEF and views. Every
+ECO stage then ran in 1 h 03 min on 8 threads, and `make eco-signoff` and `signoff run
+signoff/wcb_eco1.toml --release` both printed **SIGNOFF PASS wcb_eco1: 30 passed; not
+applicable: antenna, rebuilt, levels, faults**, with every own check passing. Release 1.3
+is the commit that records that run.
+
+Three faults of the first runs were fixed by ECO stages. A kept net that the router ripped up
+stopped it with DRT-1231, so the neighbours of the changed nets lose their wires too. The
+counter's carry chain missed setup by 37.4 ps once routed, and three Vt swaps on it, with
+every start cell protected, fixed it. Four M3 shorts at rail vias, which the final stage's
+own pass misses, are cleared by taking out 8 rail vias.
+
+- Open and weak: setup at SS is +7.7 ps on a kept path, against the release's +20.3 ps;
+  4,825 nets lose their wires, not only the 1,258 changed; `global_route
+  -start_incremental` takes no routes from a database read from disk; the frozen final stage
+  still misreads M3 markers; no planted fault of the new logic is listed; the bench reaches
+  no SNOOPS wrap; chains 3 and 4 change inversion and the longest chain grows to 554 flops;
+  SRAM figures remain estimates.
 
 ## Release 1.2
 
@@ -161,7 +214,9 @@ The test command is `.ci/run`, which calls `make ci`. Synthesis runs first, and 
 three lanes side by side: floorplan and placement with `signoff run --early` on the
 placed database and the floorplan and scan check; the sign-off checks lock, design, bench,
 coverage, mutants and faults; and the reference model's self-test and comparison with the
-kept output of each traffic file, followed by the four-state Icarus run of the RTL. It ends
+kept output of each traffic file, followed by the four-state Icarus run of the RTL and the
+ECO's step (`make ci-eco`: the patched sources, their synthesis, and the lock, design and
+bench checks of `signoff/wcb_eco1.toml`, whose bench check took 93 s on a built tree). It ends
 with a line `ci: N passed, N failed`. From a clean clone of commit 3fbba50 with an empty
 HOME it took 13.8 minutes (825 s): synthesis 102 s, then the placement lane 723 s and the
 function lane 519 s, beside a 4-thread detailed route (run ci-3). At commit 80fad4f, beside
@@ -181,6 +236,7 @@ is exactly what can make a planted fault pass unseen.
 | `make sram-view`, `make sram-view-bad-input` | the run-time copy of the SRAM view that sign-off reads, in `build/sram/`, and its generator refusing its own output |
 | `make ir-headroom` | after a sign-off run: the command's power and IR checks again with `IR_HEADROOM_UW` of extra leakage on each SRAM, and the SRAM power at which each rail reaches 3% |
 | `make handoff` | after a sign-off run: the skew schedule, hold-buffer budget and integration tables in `build/reports/` (`make handoff-doc` copies them into `doc/`), and the views check in a fresh OpenSTA with its bad inputs; `HANDOFF_RUN` names the run; about 10 minutes (run release-2) |
+| `make eco-signoff`, `make eco-views` | ECO 1 from the release's final database: patched sources, synthesis, netlist difference, edit, repair, route, Vt and rail stage and final stage in `build/eco1/`, then `signoff run signoff/wcb_eco1.toml` beside the own checks on the ECO, and its skew schedule, views check and integration tables; the views in `build/eco1/views/` (see `eco/README.rst`) |
 | `make signoff` | every stage from synthesis to the views, then the own checks beside the whole `signoff run`, then `make handoff`; from an empty build folder 3 h 03 min to the views on 8 threads, then 43 min for the checks and hand-off reports (run release-4; about 7 hours in all on the machine of run release-2) |
 
 ## Repository
