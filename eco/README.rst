@@ -97,7 +97,11 @@ the patched sources, their synthesis, and the ECO configuration's lock, design a
 
 ``signoff/wcb_eco1.toml`` (name ``wcb_eco1``) includes the locked limits and the settings shared with the release
 (``signoff/wcb_common.toml``). It reads the resynthesised netlist and the ECO's final database, runs the patched
-bench, and compares the layout with the release's final database (``[frozen]``).
+bench, and compares the layout with the release's final database. Its ``[frozen]`` table, in the generated
+``signoff/wcb_eco1_frozen.toml``, keeps ports, pins, pin order, outline, placement and the clock tree, except the
+removed gates and the new registers. Its goals bound the cells added and removed, the nets rerouted and the start
+cells moved or resized, and require slack in both modes at every corner; ``runs/eco_1.rst`` derives the bounds. The
+configuration lists no planted fault, so the command's faults check does not apply to it.
 
 5 Status
 --------
