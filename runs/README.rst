@@ -102,6 +102,8 @@ ci-2          80fad4f     .ci/run from a clean clone, empty     7 passed in 1,11
                           HOME, beside a detailed route         lane 1,002 s, function lane 682 s)
 ci-3          3fbba50     .ci/run from a clean clone, empty     7 passed in 825 s (synthesis 102 s, placement
                           HOME, beside a 4-thread route         lane 723 s, function lane 519 s)
+ci-4          ab61a33     .ci/run from a clean clone, empty     8 passed in 1,021 s (synthesis 119 s, placement
+                          HOME, with the ECO's step             lane 902 s, function lane 679 s, ECO step 230 s)
 ir-12         0c49313     signoff --only power,ir --record on   SRAM view without placeholder power: power
                           the rebuilt release database          45.46 mW, drop 2.568 % VDD, 2.487 % VSS, pass
 headroom-a    a60422f     make ir-headroom, 3,000 uW more       4.2 mW per SRAM: 8.081 % VDD, 7.815 % VSS

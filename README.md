@@ -216,8 +216,10 @@ placed database and the floorplan and scan check; the sign-off checks lock, desi
 coverage, mutants and faults; and the reference model's self-test and comparison with the
 kept output of each traffic file, followed by the four-state Icarus run of the RTL and the
 ECO's step (`make ci-eco`: the patched sources, their synthesis, and the lock, design and
-bench checks of `signoff/wcb_eco1.toml`, whose bench check took 93 s on a built tree). It ends
-with a line `ci: N passed, N failed`. From a clean clone of commit 3fbba50 with an empty
+bench checks of `signoff/wcb_eco1.toml`). It ends with a line `ci: N passed, N failed`.
+From a clean clone of commit ab61a33 with an empty HOME it took 17.0 minutes (1,021 s, 8
+passed): synthesis 119 s, the placement lane 902 s, the function lane 679 s and the models
+lane with the ECO's step 242 s (run ci-4). From a clean clone of commit 3fbba50 with an empty
 HOME it took 13.8 minutes (825 s): synthesis 102 s, then the placement lane 723 s and the
 function lane 519 s, beside a 4-thread detailed route (run ci-3). At commit 80fad4f, beside
 an 8-thread detailed route, it took 18.7 minutes (run ci-2). With the steps one after another it took about 37 minutes. The faults check stays
