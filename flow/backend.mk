@@ -90,7 +90,8 @@ ECO_FIX_INPUTS           = $(BACKEND_OUT)/5_eco.odb $(BACKEND_OUT)/5_eco_drc.rpt
                            $(filter %.lef,$(BACKEND_KIT_SOURCES))
 VT_INPUTS                = $(BACKEND_OUT)/5_eco_fixed.odb $(BACKEND_SCRIPTS)/eco_vt.tcl $(BACKEND_SCRIPTS)/reference_delays.tcl \
                            $(BACKEND_FUNC_SDC) $(BACKEND_VIEWS) $(BACKEND_PLATFORM)/rcx_patterns.rules
-FINAL_INPUTS             = $(BACKEND_OUT)/5_vt.odb $(BACKEND_OUT)/5_eco_fixed_drc.rpt $(BACKEND_SCRIPTS)/final.tcl $(BACKEND_FUNC_SDC) \
+FINAL_INPUTS             = $(BACKEND_OUT)/5_vt.odb $(BACKEND_OUT)/5_eco_fixed_drc.rpt $(BACKEND_SCRIPTS)/final.tcl \
+                           $(BACKEND_SCRIPTS)/drc_markers.tcl $(BACKEND_FUNC_SDC) \
                            $(BACKEND_VIEWS) $(BACKEND_KIT_SOURCES) $(BACKEND_PLATFORM)/KLayout/asap7.lyt \
                            $(BACKEND_PLATFORM)/rcx_patterns.rules $(FLOW_HOME)/util/def2stream.py
 VIEWS_INPUTS             = $(BACKEND_OUT)/6_final.odb $(BACKEND_OUT)/6_final.gds $(BACKEND_SCRIPTS)/views.tcl \

@@ -33,23 +33,26 @@ read_sdc $func_sdc
 # The router can leave a signal wire on M3 through or beside the M3 pads of
 # a rail via stack, which it reports as a short or a spacing marker to VDD
 # or VSS (three shorts in run full-3, after six passes). The stack's M2-M3
-# and M3-M4 vias at each such marker are taken out. The rail keeps its vias
-# at every other strap, 5.4 um away.
+# and M3-M4 vias within 100 nm of each such marker are taken out: with the
+# vias under the marker alone taken out, a via's pad beside the wire was left
+# at M3 spacing (run eco1-2). The rail keeps its vias at every other strap,
+# 5.4 um away. The markers are read by drc_markers.tcl, line by line.
+source [file join [file dirname [info script]] drc_markers.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set drc [open $backend_out/5_eco_fixed_drc.rpt]
-set drc_text [read $drc]
-close $drc
+set halo  [expr {round(0.1 * $dbu)}]
 set removed_vias 0
-foreach {marker type sources x0 y0 x1 y1 layer} [regexp -all -inline \
-        {violation type: ([^\n]+?)\s+srcs: ([^\n]*)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\w+)} \
-        $drc_text] {
+set rail_markers 0
+foreach marker [read_drc_markers $backend_out/5_eco_fixed_drc.rpt $dbu] {
+    lassign $marker type sources layer mx0 my0 mx1 my1
     if {$layer ne "M3"} continue
-    set box_of_marker [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    lassign $box_of_marker mx0 my0 mx1 my1
+    set mx0 [expr {$mx0 - $halo}]
+    set my0 [expr {$my0 - $halo}]
+    set mx1 [expr {$mx1 + $halo}]
+    set my1 [expr {$my1 + $halo}]
     foreach supply {VDD VSS} {
         if {[lsearch -exact $sources "net:$supply"] < 0} continue
+        incr rail_markers
         foreach swire [[$block findNet $supply] getSWires] {
             foreach box [$swire getWires] {
                 if {![$box isVia]} continue
@@ -62,6 +65,7 @@ foreach {marker type sources x0 y0 x1 y1 layer} [regexp -all -inline \
         }
     }
 }
+puts "final: $rail_markers M3 markers on a rail"
 puts "final: $removed_vias rail vias taken out under router markers"
 
 # ----------------------------------------------------------------------------
