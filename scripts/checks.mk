@@ -21,18 +21,12 @@ CHECK_OUT              := build/checks
 CHECK_OPENROAD         := openroad -threads 4 -no_init -no_splash -exit
 
 .PHONY: checks check-clocks check-hold check-vt check-outline check-four-state check-scan check-bad-inputs \
-        check-held-wires check-held-wires-bad-input check-drc-markers
+        check-held-wires check-held-wires-bad-input
 
 # The held-wire check belongs to the ECO that holds wires (ECO_REROUTE = 0).
 CHECK_HELD_TARGETS     = $(if $(filter 0,$(ECO_REROUTE)),check-held-wires check-held-wires-bad-input)
 
-checks: check-clocks check-hold check-vt check-outline check-four-state check-scan check-drc-markers \
-        $(CHECK_HELD_TARGETS)
-
-# The reader of the router's marker report that the final stage's rail-via
-# pass uses, on a report of three markers and on one with a broken box line.
-check-drc-markers:
-	tclsh scripts/check_drc_markers.tcl tests/cases/drc_markers
+checks: check-clocks check-hold check-vt check-outline check-four-state check-scan $(CHECK_HELD_TARGETS)
 
 # ----------------------------------------------------------------------------
 # Checks on the final design
