@@ -112,5 +112,10 @@ taking 42 minutes. ``make eco-signoff`` and the release run of ``signoff/wcb_eco
 ECO added 801 cells and removed 306, rerouted 4,407 nets and moved or resized no start cell. Setup at SS is +7.7 ps
 in ``func`` on a kept path (+20.3 ps in the release), hold at FF +5.2 ps.
 
-The patched bench passes all twelve runs on the patched RTL (183,440 cycles) and fails on the unpatched RTL and on
-the deliberately wrong counters listed in ``tb/README.rst`` once the patch is applied, with its known weaknesses.
+The patched bench passes all twelve runs on the patched RTL (201,078 cycles) and fails on the unpatched RTL and on
+the deliberately wrong counters listed in ``tb/README.rst`` once the patch is applied, with its known weaknesses. Its
+registers run counts 16,384 snoops that miss, back to back, and reads SNOOPS one below and at each carry into bits 10
+to 14. One step in four of the random runs adds a second snoop for the same edge, so about one snoop in five there is
+sampled the edge after another. A copy of the patched RTL with bit 12 of the counter stuck at 0 fails the registers
+run, and one that loses the second of two back-to-back snoops now fails both random runs as well. Bits 15 to 31 and
+the wrap are still reached by no run.
