@@ -100,8 +100,11 @@ the patched sources, their synthesis, and the ECO configuration's lock, design a
 bench, and compares the layout with the release's final database. Its ``[frozen]`` table, in the generated
 ``signoff/wcb_eco1_frozen.toml``, keeps ports, pins, pin order, outline, placement and the clock tree, except the
 removed gates and the new registers. Its goals bound the cells added and removed, the nets rerouted and the start
-cells moved or resized, and require slack in both modes at every corner; ``runs/eco_1.rst`` derives the bounds. The
-configuration lists no planted fault, so the command's faults check does not apply to it.
+cells moved or resized, and require slack in both modes at every corner; ``runs/eco_1.rst`` derives the bounds. Its
+three planted faults are in the new logic, and each must fail the bench: the second of two back-to-back snoops not
+counted (``snoops_count_rising_edge``), a counter that carries only through bit 9 (``snoops_count_ten_bits``) and the
+shadow loaded with the hit count (``snoops_shadow_from_hits``). The RTL under test is the patched copy, so the patches
+in ``tests/cases/faults`` name ``build/eco1/src/rtl/wcb_counters.sv``, which ``make eco1-src`` must have written.
 
 5 Status
 --------

@@ -100,3 +100,26 @@ min    = 0
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min    = 0
+
+# ------------------------------------------------------------------------
+# Planted faults of the new logic
+# ------------------------------------------------------------------------
+# The RTL under test is the patched copy, so each patch names the file in
+# build/eco1/src that make eco1-src writes.
+
+# A snoop sampled in the cycle after another is lost. The random runs and
+# the copy-edge sweep send snoops back to back.
+[[fault]]
+patch = "tests/cases/faults/snoops_count_rising_edge.patch"
+fails = "bench"
+
+# The counter wraps at 1,024. Only the carries of the registers run count
+# that many snoops.
+[[fault]]
+patch = "tests/cases/faults/snoops_count_ten_bits.patch"
+fails = "bench"
+
+# The shadow of SNOOPS takes the hit count at a SNAPSHOT write.
+[[fault]]
+patch = "tests/cases/faults/snoops_shadow_from_hits.patch"
+fails = "bench"
