@@ -121,4 +121,7 @@ registers run counts 16,384 snoops that miss, back to back, and reads SNOOPS one
 to 14. One step in four of the random runs adds a second snoop for the same edge, so about one snoop in five there is
 sampled the edge after another. A copy of the patched RTL with bit 12 of the counter stuck at 0 fails the registers
 run, and one that loses the second of two back-to-back snoops now fails both random runs as well. Bits 15 to 31 and
-the wrap are still reached by no run.
+the wrap are reached by none of the twelve runs. The run ``+test=snoops_wrap`` deposits 0xFFFF_FFF0 into the counter
+and checks SNOOPS and its shadow across the wrap, but it names a register inside the design, so it is compiled only
+with ``SNOOPS_DEPOSIT`` defined and runs on a scratch build of the RTL, outside the sign-off (``tb/README.rst``,
+section 2).
