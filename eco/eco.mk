@@ -264,6 +264,19 @@ eco1-checks:
 	scripts/four_state.sh $(ECO1_RTL_CHANGED) || status=1; \
 	exit $$status
 
+# ----------------------------------------------------------------------------
+# SNOOPS across its wrap
+# ----------------------------------------------------------------------------
+# The run +test=snoops_wrap deposits into u_counters.snoop_count, so it builds
+# only on the RTL, with SNOOPS_DEPOSIT defined, outside the command.
+ECO1_WRAP              := $(ECO1_DIR)/wrap
+ECO1_WRAP_RUN           = $(ECO1_SCRIPTS)/snoops_wrap.sh $(ECO1_SRC)/design.json
+
+.PHONY: eco1-wrap
+
+eco1-wrap: eco1-src
+	$(ECO1_WRAP_RUN) $(ECO1_WRAP)/clean
+
 # Skew schedule, views check and integration tables of the ECO database.
 # The hold budget reads the release's stage databases and is not rerun.
 eco1-handoff:
