@@ -272,10 +272,19 @@ eco1-checks:
 ECO1_WRAP              := $(ECO1_DIR)/wrap
 ECO1_WRAP_RUN           = $(ECO1_SCRIPTS)/snoops_wrap.sh $(ECO1_SRC)/design.json
 
-.PHONY: eco1-wrap
+.PHONY: eco1-wrap eco1-wrap-bad-input
 
 eco1-wrap: eco1-src
 	$(ECO1_WRAP_RUN) $(ECO1_WRAP)/clean
+
+# Bit 31 stuck at 0 passes all twelve runs and must fail this one. CHECK_OUT
+# is the wrap folder here, so the macro's log lands in build/eco1/wrap/bad.
+eco1-wrap-bad-input: CHECK_OUT := $(ECO1_WRAP)
+eco1-wrap-bad-input: eco1-src
+	rm -rf $(ECO1_WRAP)/bad && mkdir -p $(ECO1_WRAP)/bad
+	cp -r $(ECO1_SRC)/rtl $(ECO1_WRAP)/bad/rtl
+	patch -s --no-backup-if-mismatch $(ECO1_WRAP)/bad/rtl/wcb_counters.sv tests/cases/snoops_bit31_stuck.patch
+	$(call check_must_fail,snoops_bit31_stuck,$(ECO1_WRAP_RUN) $(ECO1_WRAP)/bad/bench $(ECO1_WRAP)/bad/rtl)
 
 # Skew schedule, views check and integration tables of the ECO database.
 # The hold budget reads the release's stage databases and is not rerun.
