@@ -248,8 +248,9 @@ eco1-bounds: $(ECO1_DIR)/diff.json
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO
 # ----------------------------------------------------------------------------
-# The own checks on the ECO's database, netlist and chains. Their scratch
-# folders are those of the release's checks, so the two never run at once.
+# The own checks on the ECO's database, netlist, chains and patched RTL.
+# Their scratch folders are those of the release's checks, so the two never
+# run at once. The SNOOPS wrap run and its bad input build in build/eco1/wrap.
 ECO1_CHECK_OUT         := $(ECO1_DIR)/checks
 ECO1_REPORTS           := $(ECO1_DIR)/reports
 ECO1_CHECK_VARS         = CHECK_OUT=$(ECO1_CHECK_OUT) CHECK_BACKEND=$(ECO1_OUT) \
@@ -262,6 +263,7 @@ eco1-checks:
 	status=0; \
 	$(MAKE) -k check-clocks check-hold check-vt check-outline check-scan $(ECO1_CHECK_VARS) || status=1; \
 	scripts/four_state.sh $(ECO1_RTL_CHANGED) || status=1; \
+	$(MAKE) -k eco1-wrap eco1-wrap-bad-input || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
