@@ -25,7 +25,7 @@ wcb,wire_length_um,565647
 wcb_eco1,bench_full_line_cycles,8.22
 wcb_eco1,bench_ingress_to_request_cycles,4
 wcb_eco1,bench_partial_line_cycles,17.36
-wcb_eco1,bench_random_line_cycles,12.06
+wcb_eco1,bench_random_line_cycles,12.57
 wcb_eco1,bench_sets_per_bank,8
 wcb_eco1,bench_snoop_to_data_cycles,5
 wcb_eco1,bench_snoop_to_response_cycles,3
