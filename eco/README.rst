@@ -39,6 +39,7 @@ file                          contents
 ``scripts/eco_bounds.tcl``    cells of the release's cones of the changed inputs, the bound on the cells removed
 ``scripts/frozen_table.py``   the ``[frozen]`` table of the sign-off configuration from the edit's cell lists
 ``scripts/eco_picture.tcl``   picture of the new cells on the die
+``scripts/snoops_wrap.sh``    the build and run of ``+test=snoops_wrap`` on the patched RTL, with the deposit
 ============================  ==========================================================================================
 
 3 Stages
@@ -121,7 +122,13 @@ registers run counts 16,384 snoops that miss, back to back, and reads SNOOPS one
 to 14. One step in four of the random runs adds a second snoop for the same edge, so about one snoop in five there is
 sampled the edge after another. A copy of the patched RTL with bit 12 of the counter stuck at 0 fails the registers
 run, and one that loses the second of two back-to-back snoops now fails both random runs as well. Bits 15 to 31 and
-the wrap are reached by none of the twelve runs. The run ``+test=snoops_wrap`` deposits 0xFFFF_FFF0 into the counter
-and checks SNOOPS and its shadow across the wrap, but it names a register inside the design, so it is compiled only
-with ``SNOOPS_DEPOSIT`` defined and runs on a scratch build of the RTL, outside the sign-off (``tb/README.rst``,
-section 2).
+the wrap are reached by none of the twelve runs.
+
+The run ``+test=snoops_wrap`` deposits 0xFFFF_FFF0 into the counter and checks SNOOPS and its shadow across the wrap
+(``tb/README.rst``, section 2). It names a register inside the design, so the command cannot run it and the bench
+compiles it only with ``SNOOPS_DEPOSIT`` defined. ``make eco1-wrap`` builds the patched RTL and bench with that
+define in ``build/eco1/wrap``, runs the case alone and passes only on the bench's pass line. Its bad input,
+``make eco1-wrap-bad-input``, runs the same build on a copy of the RTL whose counter has bit 31 stuck at 0
+(``tests/cases/snoops_bit31_stuck.patch``) and passes only when the bench reports the failure; SNOOPS then reads
+0x7FFF_FFFD at the first snapshot after a snoop. Both are own checks of ``make eco-signoff`` (``eco1-checks``). Each
+takes about a minute, nearly all of it the compiler on the bench's run selection.
