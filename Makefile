@@ -17,6 +17,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 all: place
 
@@ -56,12 +57,39 @@ ci-floorplan: check-floorplan
 # ------------------------------------------------------------------------
 # Sign-off, outside CI
 # ------------------------------------------------------------------------
-.PHONY: signoff
+.PHONY: signoff signoff-release
 
-# The own checks and the command all run, and the target fails if any does.
-# The own checks run beside the command, since neither reads the other, and
-# the hand-off reports and views check (scripts/handoff.mk) come last.
-signoff: final views sram-view
+# Every level in turn: the release database, then ECO 1 on it, then ECO 2 on
+# ECO 1. Each level's sign-off runs beside the next level's stages, which
+# only read its database, and its log is printed when it ends. The levels'
+# own checks never overlap, since they share scratch folders.
+SIGNOFF_LOGS         := $(BUILD)/signoff-logs
+SIGNOFF_SIDE_THREADS := 6
+
+signoff: sram-view
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: release stages from $$(date -u +%T)"
+	$(MAKE) final views
+	@echo "signoff: release sign-off and ECO 1 stages from $$(date -u +%T)"
+	status=0; \
+	$(MAKE) signoff-release THREADS=$(SIGNOFF_SIDE_THREADS) > $(SIGNOFF_LOGS)/release.log 2>&1 & side=$$!; \
+	$(MAKE) eco1-final eco-views || status=1; \
+	wait $$side || status=1; \
+	cat $(SIGNOFF_LOGS)/release.log; \
+	echo "signoff: ECO 1 sign-off and ECO 2 stages from $$(date -u +%T)"; \
+	$(MAKE) eco-signoff THREADS=$(SIGNOFF_SIDE_THREADS) > $(SIGNOFF_LOGS)/eco1.log 2>&1 & side=$$!; \
+	$(MAKE) eco2-final eco2-views || status=1; \
+	wait $$side || status=1; \
+	cat $(SIGNOFF_LOGS)/eco1.log; \
+	echo "signoff: ECO 2 sign-off from $$(date -u +%T)"; \
+	$(MAKE) eco2-signoff || status=1; \
+	echo "signoff: done at $$(date -u +%T)"; \
+	exit $$status
+
+# The release level alone: the own checks run beside the command, since
+# neither reads the other, and the hand-off reports and views check
+# (scripts/handoff.mk) come last.
+signoff-release: final views sram-view
 	@mkdir -p $(BUILD)/checks
 	status=0; \
 	$(MAKE) -k checks > $(BUILD)/checks/checks.log 2>&1 & checks=$$!; \
