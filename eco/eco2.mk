@@ -97,9 +97,10 @@ $(ECO2_OUT)/5_vt.odb: $(ECO2_DIR)/stamps/route
 	    env $(ECO2_ROUTE_ENV) HOLD_DRC=$(ECO2_OUT)/route_drc_$$round.rpt \
 	        $(ECO2_RUN) -log $(ECO2_OUT)/logs/route_$$round.log $(BACKEND_SCRIPTS)/eco_hold_route.tcl || exit 1; \
 	    cp $(ECO2_OUT)/route_drc_$$round.rpt $(ECO2_OUT)/5_eco_fixed_drc.rpt; \
+	    found=0; \
 	    python3 $(ECO1_SCRIPTS)/spare_avoid.py $(ECO2_OUT)/route_drc_$$round.rpt $(SPARE_PREFIX) \
-	        $(ECO2_OUT)/avoid.txt; \
-	    case $$? in 0) ;; 1) break ;; *) exit 1 ;; esac; \
+	        $(ECO2_OUT)/avoid.txt || found=$$?; \
+	    case $$found in 0) ;; 1) break ;; *) exit 1 ;; esac; \
 	done
 	python3 $(ECO1_SCRIPTS)/spare_wires.py $(ECO2_HOLD)/routed_changed.def $(ECO2_OUT)/changed_nets.txt \
 	    $(ECO2_HOLD)/tie_wires.txt
