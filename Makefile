@@ -60,28 +60,28 @@ ci-floorplan: check-floorplan
 .PHONY: signoff signoff-release
 
 # Every level in turn: the release database, then ECO 1 on it, then ECO 2 on
-# ECO 1. Each level's sign-off runs beside the next level's stages, which
-# only read its database, and its log is printed when it ends. The levels'
-# own checks never overlap, since they share scratch folders.
+# ECO 1. Each level's views and sign-off run beside the next level's stages,
+# which only read its final database, and its log is printed when it ends.
+# The levels' own checks never overlap, since they share scratch folders.
 SIGNOFF_LOGS         := $(BUILD)/signoff-logs
 SIGNOFF_SIDE_THREADS := 6
 
 signoff: sram-view
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: release stages from $$(date -u +%T)"
-	$(MAKE) final views
-	@echo "signoff: release sign-off and ECO 1 stages from $$(date -u +%T)"
+	$(MAKE) final
+	@echo "signoff: release views and sign-off beside ECO 1 stages from $$(date -u +%T)"
 	status=0; \
 	$(MAKE) signoff-release THREADS=$(SIGNOFF_SIDE_THREADS) > $(SIGNOFF_LOGS)/release.log 2>&1 & side=$$!; \
-	$(MAKE) eco1-final eco-views || status=1; \
+	$(MAKE) eco1-final || status=1; \
 	wait $$side || status=1; \
 	cat $(SIGNOFF_LOGS)/release.log; \
-	echo "signoff: ECO 1 sign-off and ECO 2 stages from $$(date -u +%T)"; \
+	echo "signoff: ECO 1 views and sign-off beside ECO 2 stages from $$(date -u +%T)"; \
 	$(MAKE) eco-signoff THREADS=$(SIGNOFF_SIDE_THREADS) > $(SIGNOFF_LOGS)/eco1.log 2>&1 & side=$$!; \
-	$(MAKE) eco2-final eco2-views || status=1; \
+	$(MAKE) eco2-final || status=1; \
 	wait $$side || status=1; \
 	cat $(SIGNOFF_LOGS)/eco1.log; \
-	echo "signoff: ECO 2 sign-off from $$(date -u +%T)"; \
+	echo "signoff: ECO 2 views and sign-off from $$(date -u +%T)"; \
 	$(MAKE) eco2-signoff || status=1; \
 	echo "signoff: done at $$(date -u +%T)"; \
 	exit $$status
