@@ -159,10 +159,12 @@ for {set row 0} {$row < $grid_rows} {incr row} {
 # its module may end up off the grid.
 # Signal wires over each site (spare_sites.py): a pin under wires that the
 # held route may not move can only be reached by a short, so each site's
-# count weighs against it.
+# count weighs against it. A site under a start net's M1 is never taken.
 set handle [open $::env(SPARE_SITES)]
 gets $handle header
-regexp {^# x0 (\d+) site (\d+)$} $header -> sites_x0 sites_step
+if {![regexp {^# x0 (\d+) site (\d+) blocked (\d+)$} $header -> sites_x0 sites_step blocked_count]} {
+    error "spare_edit: $::env(SPARE_SITES) has no header"
+}
 set wire_prefix {}
 while {[gets $handle line] >= 0} {
     set values [lassign $line y]
@@ -203,7 +205,7 @@ proc avoided {x0 y0 x1 y1} {
 }
 
 proc take_site {point width} {
-    global local site_width row_height wire_prefix sites_x0 sites_step wire_weight avoid_cost
+    global local site_width row_height wire_prefix sites_x0 sites_step wire_weight avoid_cost blocked_count
     lassign $point px py
     set best {}
     set best_cost {}
@@ -215,7 +217,9 @@ proc take_site {point width} {
             set sums [dict get $wire_prefix $y]
             for {set x $x0} {$x + $width <= $x1} {incr x [expr {2 * $site_width}]} {
                 set column [expr {($x - $sites_x0) / $sites_step}]
-                set wires [expr {double([lindex $sums [expr {$column + $sites}]] - [lindex $sums $column]) / $sites}]
+                set total [expr {[lindex $sums [expr {$column + $sites}]] - [lindex $sums $column]}]
+                if {$total >= $blocked_count} continue
+                set wires [expr {double($total) / $sites}]
                 set cost [expr {abs($x + $width / 2 - $px) + abs($y + $row_height / 2 - $py) + $wire_weight * $wires}]
                 if {[avoided $x $y [expr {$x + $width}] [expr {$y + $row_height}]]} {
                     set cost [expr {$cost + $avoid_cost}]
@@ -317,8 +321,8 @@ puts "spare_edit: $module_count modules, [expr {$module_count * ([llength $conte
 set tie_nets {}
 foreach module $modules {
     set name [lindex $module 0]
-    set high [odb::dbNet_create $block ${name}_tie_high]
-    set low  [odb::dbNet_create $block ${name}_tie_low]
+    set high [odb::dbNet_create $block ${name}_high]
+    set low  [odb::dbNet_create $block ${name}_low]
     foreach net [list $high $low] {
         $net setSigType SIGNAL
         lappend tie_nets [$net getName]

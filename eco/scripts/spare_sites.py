@@ -6,9 +6,10 @@
 
 Counts, for every site of every row of the routed DEF, the signal wires on
 M2 and M3 that pass over it: M2 wires running inside the row, M3 wires
-crossing it. OUTPUT holds one line a row, its y and origin, then the count
-at each site. spare_edit.tcl reads it to keep the spare cells' pins clear
-of wires that the held route cannot move.
+crossing it. A site under a signal wire or via on M1 gets BLOCKED instead,
+since a cell there would short its own M1 to it. OUTPUT holds one line a
+row, its y, then the count at each site. spare_edit.tcl reads it to keep
+the spare cells' pins clear of wires that the held route cannot move.
 """
 
 import os
@@ -16,6 +17,8 @@ import re
 import sys
 
 import numpy
+
+BLOCKED = 10000
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "flow", "scripts"))
 from eco_hold_def import layer_widths, read_sections, rule_widths, wire_shapes  # noqa: E402
@@ -46,28 +49,41 @@ def main():
     count = numpy.zeros((len(height), columns), dtype=numpy.int32)
 
     shapes = 0
+    blocked = numpy.zeros((len(height), columns), dtype=bool)
     for entry in sections["NETS"][1]:
         if "ROUTED" not in entry:
             continue
         name = entry.split()[1]
         for shape in wire_shapes(name, entry, widths, rules):
-            if shape[0] != "rect" or shape[1] not in ("M2", "M3"):
+            if shape[0] == "via":
+                if not shape[1].startswith("VIA12"):
+                    continue
+                x, y = shape[3], shape[4]
+                box = (x - site, y - site, x + site, y + site)
+            elif shape[1] in ("M1", "M2", "M3"):
+                box = shape[2:]
+            else:
                 continue
-            _, layer, sx0, sy0, sx1, sy1 = shape
+            sx0, sy0, sx1, sy1 = box
             first_row = max(0, (sy0 - y0) // row_height)
             last_row = min(len(height) - 1, (sy1 - 1 - y0) // row_height)
             first_column = max(0, (sx0 - x0) // site)
             last_column = min(columns - 1, (sx1 - 1 - x0) // site)
             if last_row < first_row or last_column < first_column:
                 continue
-            count[first_row:last_row + 1, first_column:last_column + 1] += 1
+            if shape[0] == "via" or shape[1] == "M1":
+                blocked[first_row:last_row + 1, first_column:last_column + 1] = True
+            else:
+                count[first_row:last_row + 1, first_column:last_column + 1] += 1
             shapes += 1
+    count[blocked] = BLOCKED
 
     with open(sys.argv[3], "w") as output:
-        output.write(f"# x0 {x0} site {site}\n")
+        output.write(f"# x0 {x0} site {site} blocked {BLOCKED}\n")
         for index, y in enumerate(height):
             output.write(f"{y} " + " ".join(str(value) for value in count[index]) + "\n")
-    print(f"spare_sites: {shapes} M2 and M3 shapes over {len(height)} rows of {columns} sites")
+    print(f"spare_sites: {shapes} shapes over {len(height)} rows of {columns} sites, "
+          f"{int(blocked.sum())} sites blocked by M1")
 
 
 if __name__ == "__main__":
