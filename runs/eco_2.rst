@@ -8,9 +8,18 @@ listed below.
 =======  ===============================  ==================================================================
 run      from                             what ran
 =======  ===============================  ==================================================================
-eco2-1   build folder of run eco1-3's     ``make eco2-final eco2-views`` on ECO 1's final database, then
-         first clone                      ``signoff run signoff/wcb_eco2.toml`` beside the own checks
+eco2-1   build folder of run eco1-2       the stages of commit 4430ac7 on ECO 1's final database (the route
+                                          stage's last two commands by hand, after its shell stopped on a
+                                          clean round), then ``signoff run signoff/wcb_eco2.toml --record``
+                                          at 8575529, stopped once LVS, routing and parasitics had failed
+eco2-2   the same                         the stages of commit 944c917 in a folder of their own, then
+                                          ``signoff run signoff/wcb_eco2.toml``
+eco2-3   eco2-2's database                a detailed route of the whole database after the import, with
+                                          every net regular, stopped in its second iteration
 =======  ===============================  ==================================================================
+
+The runs read ECO 1's final database of run eco1-2's build folder, whose DEF equals
+that of run eco1-3's clean clone byte for byte.
 
 1 Modules
 =========
@@ -92,3 +101,147 @@ tree, placement, pins, pin order and outline, with the modules' cells and nets
 (``spare_*``) as its only exception. The base layers cannot be kept, since the modules are
 new cells in them. Of the metal layers, M8, M9 and the vias above M7 are held whole, since
 the tie nets' route may use M1 to M7.
+
+4 Runs and what failed
+======================
+
+The module grid gave the same placement in every run: 48 modules, 816 cells, no start cell
+moved, the nearest module at most 18.9 um (eco2-1) and 19.3 um (eco2-2) from any logic
+cell's centre, 15.0 um for 99% of them. The tie nets' route took about 10 minutes a round
+on 8 threads (peak 13.8 GB). The rounds ended with the markers below.
+
+=======  ==========================  ==========================  ==========================
+run      round 1                     round 2                     round 3
+=======  ==========================  ==========================  ==========================
+eco2-1   7 shorts on tie nets        none                        not run
+eco2-2   16 markers on tie nets      1 short                     1 short (left)
+=======  ==========================  ==========================  ==========================
+
+4.1 Run eco2-1
+--------------
+
+Every tie net came back into the database with the held-wire route's wiring, equal to it
+entry for entry in the final DEF, and the final report read setup +7.6 ps at SS against
+ECO 1's +7.7 ps. The sign-off run was stopped once these had failed::
+
+    ERROR rtl          0 of 1 items passed, 20 s
+            error run: yosys exited with 1: .../layout/final.v:257197: ERROR: Cannot add cell
+            `\spare_0_0_tie_high' because a signal with the same name was already created ...
+    FAIL  lvs          6 of 7 items passed, 310 s
+            fail shorts: 65 shorts: _29824_ to the inside of spare_2_2_flop0, net13617 to
+            spare_1_3_tie_low, ... and 60 more
+    FAIL  parasitics   0 of 3 items passed, 839 s
+            fail SS: 96 of 65655 loaded nets have no or partial parasitics ...
+    FAIL  routing      4 of 11 items passed, 1088 s
+            fail rules/Corner_Spacing/M2: 12 ...
+            fail rules/Corner_Spacing/M3: 10 ...
+            fail rules/Lef58EolKeepOut/M2: 36 ...
+            fail rules/Short/M2: 108 ...
+    PASS  slack        42 of 42 items passed, 842 s
+
+Three causes were found.
+
+- The tie nets had their tie cells' names (``spare_0_0_tie_high``), which Yosys refuses
+  when it reads the final netlist. Every check that reads it stopped, and the parasitics
+  check could not match the 96 nets. They are now ``<module>_high`` and ``<module>_low``.
+- Spare cells were placed on fill under start nets' M1 wires and M1-M2 vias, so their own
+  M1 shorted to them. The held-wire route does not see a cell's shapes against special
+  wiring. Sites under a start net's M1 are now never taken.
+- The held-wire route's router does not apply corner spacing and end-of-line keep-out
+  against the start wires, which it holds as special wiring, as run release-1 found for
+  the release's ECO. This is still open.
+
+4.2 Run eco2-2
+--------------
+
+With the new names and the M1 sites kept out, the sign-off passed lock, design, bench,
+coverage, equivalence, rtl, structure, crossings, placement, grid, parasitics, slack (42 of
+42), corners, electrical, power, IR and frozen (13 of 13). The frozen check's notes name the
+exceptions it used::
+
+    PASS  frozen       13 of 13 items passed, 297 s
+            note: netlist: frozen.except allows 816 changes
+            note: logic: frozen.except allows 96 changes
+            note: clock_tree: frozen.except allows 96 changes
+
+LVS and routing failed::
+
+    FAIL  lvs          6 of 7 items passed, 445 s
+            fail shorts: 69 shorts: net14423 to net14683 to spare_2_6_low, ... net14054 to
+            net14055 to the inside of spare_0_2_flop0 and 64 more
+    FAIL  routing      4 of 11 items passed, 1926 s
+            fail rules/Corner_Spacing/M2: 16 ...
+            fail rules/Corner_Spacing/M3: 9 ...
+            fail rules/Lef58EolKeepOut/M2: 27 ...
+            fail rules/Lef58SpacingEndOfLine/M2: 4 ... inst:spare_3_4_flop0 and net9652 ...
+            fail rules/Metal_Spacing/M2: 3 ...
+            fail rules/Short/M2: 150 ... _00245_ and inst:spare_5_4_flop0 at 109.188 104.679 um ...
+
+Most shorts are start M2 wires across a spare flop. SDFHx1 is the one cell of the mix with
+M2 of its own: four M2 shapes on the row's third to sixth tracks over most of its 1.35 um
+width. Its fill site carried start M2 wires, which the held-wire route, reading the start
+wires as special wiring, does not check against a cell. The rest are the corner spacing and
+end-of-line rules that the route does not apply against special wiring.
+
+4.3 Run eco2-3 and a trial placement
+------------------------------------
+
+A detailed route of eco2-2's database after the import, with every net a regular one,
+found the same faults in its first iteration (192 markers: 150 shorts, 27 end-of-line
+keep-out, 4 end-of-line and 11 spacing markers on M2 and M4, 18 minutes on 6 threads, peak
+21.7 GB). It was stopped in its second iteration, since each iteration covered the whole
+die, and the list of start nets that it moved was never written.
+
+A trial of the placement alone, in a scratch copy of the scripts, kept every spare flop off
+any site where a start M2 wire runs on one of the flop's own M2 tracks, and placed each
+module's flops first. Such sites are few near the grid points. The nearest module was then
+up to 33.0 um from a logic cell (24.0 um for 99%), and one module spread over 48 x 16 um.
+That is outside the 20 um asked for, so it was not taken into the stages.
+
+5 Cells and nets
+================
+
+Run eco2-2 added 816 cells (48 modules of 17) and 96 tie nets, took 3,297 fill cells out
+from under the modules and put fill back in the sites left around them. The frozen
+check's placement item passed with only ``spare_*`` excepted while those start fill cells
+were gone, so the command does not count fill among the start cells. Its netlist item
+allowed 816 changes, the new cells, and its logic and clock-tree items 96, the spare
+flops' registers and clock pins. The figures ``cells_added`` and ``nets_rerouted`` were not
+printed, since the run was stopped before its goals check, once routing had failed.
+
+6 Timing before and after
+=========================
+
+The worst slack of each mode and corner in the sign-off's timing check is given below, for
+ECO 1's database (run eco1-2) and for ECO 2's (run eco2-2). Every start wire is kept, so
+the differences come from the tie nets' coupling and the changed fill alone.
+
+=====  ======  ==============  ==============  =============  =============
+mode   corner  setup, ECO 1    setup, ECO 2    hold, ECO 1    hold, ECO 2
+=====  ======  ==============  ==============  =============  =============
+func   SS      +7.683 ps       +7.674 ps       +15.004 ps     +14.650 ps
+func   TT      +108.577 ps     +108.900 ps     +12.288 ps     +12.293 ps
+func   FF      +147.300 ps     +147.151 ps     +5.202 ps      +5.202 ps
+shift  SS      +870.238 ps     +870.238 ps     +20.111 ps     +20.334 ps
+shift  TT      +900.356 ps     +900.356 ps     +12.289 ps     +12.293 ps
+shift  FF      +915.636 ps     +915.636 ps     +5.202 ps      +5.202 ps
+=====  ======  ==============  ==============  =============  =============
+
+The final stage's report gives the insertion delay and skew at the register clock pins.
+They are equal to ECO 1's within 0.1 ps: ``clk_core`` 243.1 to 303.7 ps at SS (skew 60.6 ps)
+and 154.5 to 206.3 ps at FF (51.9 ps), ``clk_ctl`` 3.8 ps of skew at SS and 3.6 ps at FF.
+These figures rest on the SRAM's typical-only view for paths through the SRAMs, and are
+estimates there.
+
+7 Open
+======
+
+- LVS and routing fail on run eco2-2's database. The spare flops' own M2 lies under start
+  M2 wires, and the held-wire route breaks corner spacing and end-of-line rules against
+  start wires. A flop placement that avoids start M2 puts modules beyond the 20 um reach,
+  and a whole-die detailed route after the import moves start nets and takes over 20
+  minutes an iteration. One of the two, or start nets rerouted under the flops and beside
+  the markers with their names recorded, is the next step.
+- No ECO 2 figure is in ``runs/signoff.csv``, and the goals check has not run.
+- ``make eco2-signoff`` has not run to its end, and the own checks and hand-off reports of
+  ECO 2 have not run.
