@@ -42,19 +42,23 @@ eco1-stamp-force:
 # and a file of the copy is rewritten only when its content changes, so the
 # synthesis stamp sees content alone. The copy's design file names the
 # patched RTL and bench.
+# Each run patches a scratch folder of its own, since make signoff may run
+# this target from two levels at once.
 eco1-src:
-	rm -rf $(ECO1_DIR)/src.new && mkdir -p $(ECO1_DIR)/src.new $(ECO1_SRC)
-	cp -r rtl tb model tests design.json $(ECO1_DIR)/src.new/
-	cd $(ECO1_DIR)/src.new && for patch in $(ECO1_PATCHES); do \
-	    patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; done
+	mkdir -p $(ECO1_DIR) $(ECO1_SRC)
+	scratch=$$(mktemp -d $(CURDIR)/$(ECO1_DIR)/src.new.XXXXXX); \
+	cp -r rtl tb model tests design.json $$scratch/; \
+	cd $$scratch && for patch in $(ECO1_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; done; \
 	sed -e 's|"rtl/|"$(ECO1_SRC)/rtl/|' -e 's|"tb/|"$(ECO1_SRC)/tb/|' -e 's|"model/|"$(ECO1_SRC)/model/|' \
-	    -e 's|"tests/cases"|"$(ECO1_SRC)/tests/cases"|' \
-	    $(ECO1_DIR)/src.new/design.json > $(ECO1_DIR)/src.new/design.json.part
-	mv $(ECO1_DIR)/src.new/design.json.part $(ECO1_DIR)/src.new/design.json
-	cd $(ECO1_DIR)/src.new && find . -type f | while read -r file; do \
+	    -e 's|"tests/cases"|"$(ECO1_SRC)/tests/cases"|' design.json > design.json.part; \
+	mv design.json.part design.json; \
+	find . -type f | while read -r file; do \
 	    mkdir -p $(CURDIR)/$(ECO1_SRC)/$$(dirname $$file); \
-	    cmp -s $$file $(CURDIR)/$(ECO1_SRC)/$$file || cp $$file $(CURDIR)/$(ECO1_SRC)/$$file; done
-	rm -rf $(ECO1_DIR)/src.new
+	    cmp -s $$file $(CURDIR)/$(ECO1_SRC)/$$file || cp $$file $(CURDIR)/$(ECO1_SRC)/$$file.$$$$; \
+	    test ! -e $(CURDIR)/$(ECO1_SRC)/$$file.$$$$ || mv $(CURDIR)/$(ECO1_SRC)/$$file.$$$$ $(CURDIR)/$(ECO1_SRC)/$$file; \
+	done; \
+	cd $(CURDIR) && rm -rf $$scratch
 
 # The release's synthesis settings, on the patched RTL.
 eco1-synth: eco1-src
