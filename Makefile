@@ -119,9 +119,11 @@ power-sources: $(BUILD)/flow/2_floorplan.odb
 SRAM_KIT_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 SRAM_VIEW     := $(BUILD)/sram/fakeregfile_64x64.lib
 
+# It is written by rename, since make signoff runs a level's sign-off while
+# the next level's target writes the view again.
 sram-view:
 	@mkdir -p $(dir $(SRAM_VIEW))
-	python3 scripts/sram_signoff_lib.py $(SRAM_KIT_LIB) $(SRAM_VIEW)
+	python3 scripts/sram_signoff_lib.py $(SRAM_KIT_LIB) $(SRAM_VIEW).$$$$.part && mv $(SRAM_VIEW).$$$$.part $(SRAM_VIEW)
 	diff $(SRAM_KIT_LIB) $(SRAM_VIEW) > $(BUILD)/sram/kit_to_signoff.diff || test $$? -eq 1
 
 sram-view-bad-input: sram-view

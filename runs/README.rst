@@ -31,6 +31,9 @@ release-3  1908348     sign-off        +20.3      0             +4.5    0       
 release-4  a60422f     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
 eco1-2     b3be4c5     ECO sign-off    +7.7       0             +5.2    0         2      8,390.1     63,773
 eco1-3     ab61a33     ECO sign-off    +7.7       0             +5.2    0         0      8,390.1     63,773
+release-5  944c917     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
+eco2-1     4430ac7     ECO sign-off    +7.7       0             +5.2    0         172    8,479.0     64,589
+eco2-2     944c917     ECO sign-off    +7.7       0             +5.2    0         209    8,479.0     64,589
 =========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
 
 The RTL runs of the testbench, the sign-off checks and the project's own checks are
@@ -129,6 +132,15 @@ eco1-3        dc7e36e,    clean clone, empty build folder:      release equal to
               ab61a33     make final views, ECO stages, make    ECO stages 1 h 03 min; SIGNOFF PASS, 30
                           eco-signoff, signoff --release        passed, in make eco-signoff and in the
                                                                 release run; every own check passes
+eco1-bench-2  e6ba8ea     signoff run signoff/wcb_eco1.toml     bench 16 of 16, coverage 100% of lines and
+                          --only lock,design,bench,coverage,    98.75% of branches, mutants 29 of 30 and 20 of
+                          mutants,faults on the patched RTL     20, faults 3 of 3 (the three planted faults of
+                          with carries and paired snoops        SNOOPS, each caught by the bench)
+eco1-record   841c24d     signoff run signoff/wcb_eco1.toml     bench 16 of 16; bench_random_line_cycles
+                          --only bench --record                 recorded as 12.57 (was 12.06)
+eco1-wrap-1   0befb5a     make eco1-wrap eco1-wrap-bad-input    the wrap case passes (SNOOPS deposited at
+                                                                0xFFFF_FFF0, 17 snoops back to back); with bit
+                                                                31 stuck at 0 it fails at its first snapshot
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final
@@ -158,6 +170,10 @@ The records below give the cause and the fix of each deciding run.
 - ``full_4.rst``: ``make signoff`` with one M4-M5 via definition and the Vt path walk;
   layout picture ``full_4.png``.
 - ``ir_cuts.rst``: the static drop of grids that differ only in the cuts of the M4-M5 vias.
+- ``release_5.rst``: ``make signoff`` through the ECO chain from an empty build folder, and
+  release 1.2 rebuilt unchanged with the changed final stage.
+- ``eco_2.rst``: the spare-cell modules of ECO 2, their bounds and the faults of its first
+  runs; picture ``eco_2.png`` (``make eco2-picture``).
 - ``full_5.rst``: ``make signoff`` with the Vt stage's new margins, the fill credit check
   and the planted faults.
 - ``clock_rule.rst``: runs eco-keep and route-w2, the clock nets through the ECO's reroute

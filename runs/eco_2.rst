@@ -242,6 +242,11 @@ estimates there.
   and a whole-die detailed route after the import moves start nets and takes over 20
   minutes an iteration. One of the two, or start nets rerouted under the flops and beside
   the markers with their names recorded, is the next step.
+- Run eco2-2's routing markers (209, by the check's ``violations.txt``) name 138 start nets:
+  63 beside a spare cell's own shapes and 76 beside a tie net, three clock nets among them
+  (``clknet_3_2_0_u_bank1.clock``, ``clknet_leaf_112_u_bank1.clock`` and
+  ``clknet_leaf_3_core_clock_trunk_1``). That is the size of the move that a route of the
+  start nets beside the modules would make.
 - No ECO 2 figure is in ``runs/signoff.csv``, and the goals check has not run.
 - ``make eco2-signoff`` has not run to its end, and the own checks and hand-off reports of
   ECO 2 have not run.

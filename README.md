@@ -13,8 +13,9 @@ edge holds the configuration, the status and the counters.
 The block is hardened flat in ASAP7 at 1.0 GHz. It has three clocks (`clk_core`, the
 divided `clk_ctl` and `clk_scan`) and two modes (`func` and `shift`). The current database
 is that of release 1.3, which is release 1.2 with ECO 1 made on its routed database. ECO 1
-adds the read-only counter SNOOPS at 0x048 and steps the version field of ID to 0x02. The
-history of every release is given in the Villarrica-WCB Release Notes.
+adds the read-only counter SNOOPS at 0x048 and steps the version field of ID to 0x02. ECO 2,
+which adds spare cells to release 1.3, is not signed off yet. The history of every release
+is given in the Villarrica-WCB Release Notes.
 
 The picture below shows the die of release 1.3, drawn from the ECO's final database by
 `make eco1-picture`. The 18 SRAMs are dark grey, the cells of release 1.2 light grey and
@@ -90,20 +91,24 @@ item is pending. The following points are open or weak in release 1.3:
 - The ECO's route clears the wires of 4,825 nets, not only those of the 1,258 nets whose
   pins changed. `global_route -start_incremental` takes no routes from a database read
   from disk, so the changed nets are routed globally by name.
-- The ECO's configuration lists no planted fault of the new logic, and the mutants check
-  drew no mutant in it.
-- The bench reaches no SNOOPS wrap (at most 831 snoops in a run), and its random runs have
-  no back-to-back snoops.
+- The mutants check drew no mutant in the new logic. Three planted faults of it are now
+  listed in `signoff/wcb_eco1.toml` (a back-to-back snoop lost, a counter that wraps at
+  1,024, the shadow loaded with the hit count), and each failed the bench in the faults
+  check of a scratch run before run release-5.
+- The sign-off bench checks SNOOPS at each carry into bits 10 to 14 (16,384 snoops in the
+  registers run), and its random runs send snoops back to back. Bits 15 to 31 and the wrap
+  are checked only by `make eco1-wrap`, one of the own checks of `make eco-signoff`, since
+  its case deposits a count near 2^32 inside the design, which the sign-off bench may not do.
 - Chains 3 and 4 change their inversion, and the longest chain grows from 523 to 554
   flops, which the test program must take in.
 - The figures that rest on the SRAM's typical-only placeholder view are estimates, as
   described in section 2.
-- After run eco1-3 the final stage's removal of rail vias under M3 shorts was changed
-  (commit 02159dc). It now reads the router's markers line by line, so that an M3 marker
-  is read as M3, and takes out every via within 100 nm of the marker. The stage is run by
-  `make signoff` and by `make eco-signoff`. It has been tried only on the ECO's routed
-  database, outside a recorded run, and neither target has run with it, so neither
-  release has been rebuilt or signed off with the changed stage.
+- The final stage's removal of rail vias under M3 markers now reads the markers line by
+  line (commit 02159dc). Run release-5 rebuilt release 1.2 with it from an empty build
+  folder, equal to run release-4's database, and signed it off again (SIGNOFF PASS wcb).
+- ECO 2, the spare-cell modules for a later metal-only change, is not signed off. Its
+  held-wire route leaves spare flops under start M2 wires and breaks corner spacing and
+  end-of-line rules beside start wires (`runs/eco_2.rst`, section 4).
 
 Three open points of release 1.2 are not changed by the ECO. Hold at FF (+5.2 ps) stays
 below the Vt stage's 6 ps aim, and one mutant of 30 survives the mutants check. The
@@ -149,8 +154,10 @@ The main make targets are listed below.
 | `make sram-view`, `make sram-view-bad-input` | the run-time SRAM view in `build/sram/`, and its generator refusing its own output |
 | `make ir-headroom` | after a sign-off run, the power and IR checks again with `IR_HEADROOM_UW` of extra leakage on each SRAM, and the SRAM power at which each rail reaches 3% |
 | `make handoff` | after a sign-off run, the skew schedule, hold-buffer budget and integration tables in `build/reports/` (`make handoff-doc` copies them into `doc/`), and the views check in a fresh OpenSTA with its bad inputs, for the run named by `HANDOFF_RUN` |
-| `make signoff` | release 1.2 from synthesis to the views, then the own checks beside the whole `signoff run`, then `make handoff` (3 h 03 min to the views and 43 min more on 8 threads from an empty build folder, run release-4) |
+| `make signoff` | every level in turn: release 1.2 from synthesis to its final database, then its views, sign-off, own checks and hand-off (`make signoff-release`) beside ECO 1's stages, then ECO 1's views and sign-off beside ECO 2's stages, then ECO 2's sign-off (run release-5) |
 | `make eco-signoff`, `make eco-views` | ECO 1 from the final database of release 1.2 in `build/eco1/`, then `signoff run signoff/wcb_eco1.toml` beside the own checks on the ECO and its hand-off reports, and the ECO's views in `build/eco1/views/` (1 h 03 min for the ECO's stages on 8 threads, run eco1-3) |
+| `make eco2-route`, `make eco2-final`, `make eco2-signoff` | ECO 2 from ECO 1's final database in `build/eco2/`: the spare-cell modules and their tie nets, the final stage, and `signoff run signoff/wcb_eco2.toml` beside the own checks (Villarrica-WCB ECO 2) |
+| `make eco1-wrap` | the SNOOPS wrap case on the patched RTL and bench, and with `eco1-wrap-bad-input` on a copy with counter bit 31 stuck at 0 |
 | `make model` | the two Murphi protocol models with their fault variants, and the reference model (outside CI, about 7 minutes) |
 | `make ci` | the CI steps above |
 
