@@ -105,7 +105,10 @@ item is pending. The following points are open or weak in release 1.3:
   described in section 2.
 - The final stage's removal of rail vias under M3 markers now reads the markers line by
   line (commit 02159dc). Run release-5 rebuilt release 1.2 with it from an empty build
-  folder, equal to run release-4's database, and signed it off again (SIGNOFF PASS wcb).
+  folder, equal to run release-4's database, and signed it off again (SIGNOFF PASS wcb: 30
+  passed). It then made ECO 1 again, whose sign-off, rerun by hand after a fault of the
+  chain, printed SIGNOFF PASS wcb_eco1: 31 passed, with the three planted faults of SNOOPS
+  judged.
 - ECO 2, the spare-cell modules for a later metal-only change, is not signed off. Its
   held-wire route leaves spare flops under start M2 wires and breaks corner spacing and
   end-of-line rules beside start wires (`runs/eco_2.rst`, section 4).
