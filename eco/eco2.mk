@@ -50,17 +50,15 @@ eco2-stamp-force:
 # Modules and their tie nets
 # ----------------------------------------------------------------------------
 # The start database's wires over each site come from its DEF. The modules
-# are placed, and the tie nets are routed by the flow's held-wire route:
-# every start net becomes special wiring in a session read from DEF, and
-# only the tie nets are routed around it. A marker on a tie net means that a
-# pin could be reached only across a start wire, so the next round places
-# the cells near it elsewhere, up to ECO2_ROUNDS rounds. The tie nets' wires
-# are then brought into the edited database, which keeps every start wire.
-ECO2_ROUNDS            := 3
-ECO2_ROUTE_ITERATIONS  := 4
+# are placed into the fill, and the tie nets are routed in the edited
+# database: globally by name, then by the detailed router over the whole
+# die, which starts from the wires in place. A start net that breaks a rule
+# against a spare cell or a tie wire is rerouted there, and the stage lists
+# every such net (moved_start_nets.tsv) with the rule that named it.
+ECO2_ROUTE_ITERATIONS  := $(ROUTE_DRT_ITERATIONS)
 
 ECO2_ROUTE_SETTINGS     = adjustments=$(ROUTE_LAYER_ADJUSTMENTS) iterations=$(ECO2_ROUTE_ITERATIONS) \
-                          rounds=$(ECO2_ROUNDS) threads=$(ECO2_THREADS)
+                          threads=$(ECO2_THREADS)
 ECO2_EDIT_ENV           = SPARE_INPUT_DB=$(ECO2_START) SPARE_OUT=$(ECO2_OUT) SPARE_PREFIX=$(SPARE_PREFIX) \
                           SPARE_SITES=$(ECO2_OUT)/sites.txt SPARE_WIRE_WEIGHT_UM=$(SPARE_WIRE_WEIGHT_UM) \
                           SPARE_AVOID=$(ECO2_OUT)/avoid.txt SPARE_CELLS="$(SPARE_CELLS)" \
@@ -68,16 +66,14 @@ ECO2_EDIT_ENV           = SPARE_INPUT_DB=$(ECO2_START) SPARE_OUT=$(ECO2_OUT) SPA
                           SPARE_HIGH_INPUT_CELLS="$(SPARE_HIGH_INPUT_CELLS)" SPARE_HALO_UM=$(SPARE_HALO_UM) \
                           SPARE_EDGE_UM=$(SPARE_EDGE_UM) SPARE_COLUMNS=$(SPARE_COLUMNS) SPARE_ROWS=$(SPARE_ROWS) \
                           SPARE_FILL_CELLS="$(ECO_FILL_CELLS)"
-ECO2_ROUTE_ENV          = HOLD_LEFS="$(ECO2_LEFS)" HOLD_DEF=$(ECO2_HOLD)/special.def \
-                          HOLD_OUT=$(ECO2_HOLD)/routed_changed.def HOLD_THREADS=$(ECO2_THREADS) \
-                          HOLD_ITERATIONS=$(ECO2_ROUTE_ITERATIONS) HOLD_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" \
-                          HOLD_FILL="$(ECO_FILL_CELLS)"
+ECO2_ROUTE_ENV          = SPARE_INPUT_DB=$(ECO2_OUT)/spare_edit.odb SPARE_OUT=$(ECO2_OUT) SPARE_PREFIX=$(SPARE_PREFIX) \
+                          SPARE_NETS=$(ECO2_OUT)/changed_nets.txt SPARE_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" \
+                          SPARE_ITERATIONS=$(ECO2_ROUTE_ITERATIONS)
 
 $(ECO2_DIR)/stamps/route: $(ECO2_START) eco2-stamp-force
 	$(call backend_stamp,$(ECO2_START) $(ECO1_OUT)/scan_chains.tsv $(ECO1_SCRIPTS)/spare_edit.tcl \
-	    $(ECO1_SCRIPTS)/spare_sites.py $(ECO1_SCRIPTS)/spare_avoid.py $(ECO1_SCRIPTS)/spare_wires.py \
-	    $(ECO1_SCRIPTS)/spare_import.tcl $(BACKEND_SCRIPTS)/eco_hold_db.tcl $(BACKEND_SCRIPTS)/eco_hold_def.py \
-	    $(BACKEND_SCRIPTS)/eco_hold_route.tcl $(ECO2_LEFS),$(ECO2_SETTINGS) $(ECO2_ROUTE_SETTINGS),openroad -version)
+	    $(ECO1_SCRIPTS)/spare_sites.py $(ECO1_SCRIPTS)/spare_route.tcl $(BACKEND_SCRIPTS)/eco_hold_db.tcl \
+	    $(BACKEND_SCRIPTS)/eco_hold_def.py $(ECO2_LEFS),$(ECO2_SETTINGS) $(ECO2_ROUTE_SETTINGS),openroad -version)
 
 $(ECO2_OUT)/5_vt.odb: $(ECO2_DIR)/stamps/route
 	rm -rf $(ECO2_OUT) && mkdir -p $(ECO2_OUT)/logs $(ECO2_HOLD)
@@ -86,27 +82,11 @@ $(ECO2_OUT)/5_vt.odb: $(ECO2_DIR)/stamps/route
 	    $(ECO2_RUN) -log $(ECO2_OUT)/logs/def_start.log $(BACKEND_SCRIPTS)/eco_hold_db.tcl
 	python3 $(ECO1_SCRIPTS)/spare_sites.py $(ECO2_HOLD)/routed.def $(firstword $(ECO2_LEFS)) $(ECO2_OUT)/sites.txt
 	: > $(ECO2_OUT)/avoid.txt
-	for round in $$(seq 1 $(ECO2_ROUNDS)); do \
-	    echo "eco2: round $$round"; \
-	    env $(ECO2_EDIT_ENV) $(ECO2_RUN) -log $(ECO2_OUT)/logs/edit_$$round.log $(ECO1_SCRIPTS)/spare_edit.tcl \
-	        || exit 1; \
-	    env HOLD_MODE=def HOLD_DB=$(ECO2_OUT)/spare_edit.odb HOLD_DEF_OUT=$(ECO2_HOLD)/edit.def \
-	        $(ECO2_RUN) -log $(ECO2_OUT)/logs/def_edit_$$round.log $(BACKEND_SCRIPTS)/eco_hold_db.tcl || exit 1; \
-	    python3 $(BACKEND_SCRIPTS)/eco_hold_def.py merge $(ECO2_HOLD)/routed.def $(ECO2_HOLD)/edit.def \
-	        $(firstword $(ECO2_LEFS)) $(ECO2_HOLD) || exit 1; \
-	    env $(ECO2_ROUTE_ENV) HOLD_DRC=$(ECO2_OUT)/route_drc_$$round.rpt \
-	        $(ECO2_RUN) -log $(ECO2_OUT)/logs/route_$$round.log $(BACKEND_SCRIPTS)/eco_hold_route.tcl || exit 1; \
-	    cp $(ECO2_OUT)/route_drc_$$round.rpt $(ECO2_OUT)/5_eco_fixed_drc.rpt; \
-	    found=0; \
-	    python3 $(ECO1_SCRIPTS)/spare_avoid.py $(ECO2_OUT)/route_drc_$$round.rpt $(SPARE_PREFIX) \
-	        $(ECO2_OUT)/avoid.txt || found=$$?; \
-	    case $$found in 0) ;; 1) break ;; *) exit 1 ;; esac; \
-	done
-	python3 $(ECO1_SCRIPTS)/spare_wires.py $(ECO2_HOLD)/routed_changed.def $(ECO2_OUT)/changed_nets.txt \
-	    $(ECO2_HOLD)/tie_wires.txt
-	env SPARE_INPUT_DB=$(ECO2_OUT)/spare_edit.odb SPARE_WIRES=$(ECO2_HOLD)/tie_wires.txt \
-	    SPARE_NETS=$(ECO2_OUT)/changed_nets.txt SPARE_OUTPUT_DB=$@ \
-	    $(ECO2_RUN) -log $(ECO2_OUT)/logs/import.log $(ECO1_SCRIPTS)/spare_import.tcl
+	env $(ECO2_EDIT_ENV) $(ECO2_RUN) -log $(ECO2_OUT)/logs/edit.log $(ECO1_SCRIPTS)/spare_edit.tcl
+	env $(ECO2_ROUTE_ENV) SPARE_OUTPUT_DB=$(ECO2_OUT)/spare_route.odb \
+	    $(ECO2_RUN) -log $(ECO2_OUT)/logs/route.log $(ECO1_SCRIPTS)/spare_route.tcl
+	cp $(ECO2_OUT)/spare_route_drc.rpt $(ECO2_OUT)/5_eco_fixed_drc.rpt
+	mv $(ECO2_OUT)/spare_route.odb $@
 
 eco2-route: $(ECO2_OUT)/5_vt.odb
 
