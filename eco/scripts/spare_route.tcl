@@ -26,19 +26,26 @@ foreach name $tie_nets {
     }
 }
 
-# A wire's signature: its length, entry count and a sum of its coordinates
-# weighted by position, so that a wire moved by a track reads as changed.
+# A wire's text: its paths' layers, points and vias as the decoder reads
+# them, so that a wire moved by a track reads as changed.
 proc wire_text {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return ""
     }
-    set count [$wire count]
-    set sum 0
-    for {set i 0} {$i < $count} {incr i} {
-        set sum [expr {($sum + ($i + 1) * [$wire getCoord $i]) % 2147483647}]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set text {}
+    while {[set op [$decoder next]] != 12} {
+        switch -- $op {
+            0 - 1 - 2 { lappend text p [[$decoder getLayer] getName] }
+            4 - 5     { lappend text {*}[$decoder getPoint] }
+            6         { lappend text v [[$decoder getVia] getName] }
+            7         { lappend text t [[$decoder getTechVia] getName] }
+            8         { lappend text r }
+        }
     }
-    return "[$wire getLength] $count $sum"
+    return $text
 }
 set before [dict create]
 foreach net [$block getNets] {
