@@ -35,10 +35,13 @@ SPARE_HIGH_INPUT_CELLS := nand0 nand1 oai
 # Weight of a start wire over a site against distance from the grid point:
 # one wire on average over a cell's sites counts as this many microns.
 SPARE_WIRE_WEIGHT_UM   := 2
+# Weight of each start M2 track that a cell's own M2 (the scan flop's)
+# would short, so that the router moves the fewest start nets.
+SPARE_METAL2_WEIGHT_UM := 8
 
 ECO2_SETTINGS           = columns=$(SPARE_COLUMNS) rows=$(SPARE_ROWS) prefix=$(SPARE_PREFIX) halo=$(SPARE_HALO_UM) \
                           edge=$(SPARE_EDGE_UM) cells=$(SPARE_CELLS) high=$(SPARE_TIE_HIGH) low=$(SPARE_TIE_LOW) \
-                          high_inputs=$(SPARE_HIGH_INPUT_CELLS) weight=$(SPARE_WIRE_WEIGHT_UM) fill=$(ECO_FILL_CELLS)
+                          high_inputs=$(SPARE_HIGH_INPUT_CELLS) weight=$(SPARE_WIRE_WEIGHT_UM) metal2=$(SPARE_METAL2_WEIGHT_UM) fill=$(ECO_FILL_CELLS)
 ECO2_LEFS               = $(filter %.lef,$(BACKEND_KIT_SOURCES))
 
 .PHONY: eco2-route eco2-final eco2-views eco2-checks eco2-handoff eco2-signoff eco2-picture \
@@ -60,7 +63,8 @@ ECO2_ROUTE_ITERATIONS  := $(ROUTE_DRT_ITERATIONS)
 ECO2_ROUTE_SETTINGS     = adjustments=$(ROUTE_LAYER_ADJUSTMENTS) iterations=$(ECO2_ROUTE_ITERATIONS) \
                           threads=$(ECO2_THREADS)
 ECO2_EDIT_ENV           = SPARE_INPUT_DB=$(ECO2_START) SPARE_OUT=$(ECO2_OUT) SPARE_PREFIX=$(SPARE_PREFIX) \
-                          SPARE_SITES=$(ECO2_OUT)/sites.txt SPARE_WIRE_WEIGHT_UM=$(SPARE_WIRE_WEIGHT_UM) \
+                          SPARE_SITES=$(ECO2_OUT)/sites.txt SPARE_SITES_M2=$(ECO2_OUT)/sites_m2.txt \
+                          SPARE_WIRE_WEIGHT_UM=$(SPARE_WIRE_WEIGHT_UM) SPARE_METAL2_WEIGHT_UM=$(SPARE_METAL2_WEIGHT_UM) \
                           SPARE_AVOID=$(ECO2_OUT)/avoid.txt SPARE_CELLS="$(SPARE_CELLS)" \
                           SPARE_TIE_HIGH=$(SPARE_TIE_HIGH) SPARE_TIE_LOW=$(SPARE_TIE_LOW) \
                           SPARE_HIGH_INPUT_CELLS="$(SPARE_HIGH_INPUT_CELLS)" SPARE_HALO_UM=$(SPARE_HALO_UM) \
@@ -80,7 +84,8 @@ $(ECO2_OUT)/5_vt.odb: $(ECO2_DIR)/stamps/route
 	cp $(ECO1_OUT)/scan_chains.tsv $(ECO2_OUT)/scan_chains.tsv
 	env HOLD_MODE=def HOLD_DB=$(ECO2_START) HOLD_DEF_OUT=$(ECO2_HOLD)/routed.def \
 	    $(ECO2_RUN) -log $(ECO2_OUT)/logs/def_start.log $(BACKEND_SCRIPTS)/eco_hold_db.tcl
-	python3 $(ECO1_SCRIPTS)/spare_sites.py $(ECO2_HOLD)/routed.def $(firstword $(ECO2_LEFS)) $(ECO2_OUT)/sites.txt
+	python3 $(ECO1_SCRIPTS)/spare_sites.py $(ECO2_HOLD)/routed.def $(firstword $(ECO2_LEFS)) $(ECO2_OUT)/sites.txt \
+	    $(ECO2_OUT)/sites_m2.txt
 	: > $(ECO2_OUT)/avoid.txt
 	env $(ECO2_EDIT_ENV) $(ECO2_RUN) -log $(ECO2_OUT)/logs/edit.log $(ECO1_SCRIPTS)/spare_edit.tcl
 	env $(ECO2_ROUTE_ENV) SPARE_OUTPUT_DB=$(ECO2_OUT)/spare_route.odb \

@@ -157,9 +157,8 @@ for {set row 0} {$row < $grid_rows} {incr row} {
 # Cells go in list order, each to the free site nearest its module's point.
 # A grid point in a keep-out takes the nearest free sites outside it, so
 # its module may end up off the grid.
-# Signal wires over each site (spare_sites.py): a pin under wires that the
-# held route may not move can only be reached by a short, so each site's
-# count weighs against it. A site under a start net's M1 is never taken.
+# Signal wires over each site (spare_sites.py): a pin under start wires can
+# be reached only by moving them, so each site's count weighs against it. A site under a start net's M1 is never taken.
 set handle [open $::env(SPARE_SITES)]
 gets $handle header
 if {![regexp {^# x0 (\d+) site (\d+) blocked (\d+)$} $header -> sites_x0 sites_step blocked_count]} {
@@ -178,6 +177,72 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set wire_weight [expr {$::env(SPARE_WIRE_WEIGHT_UM) * $dbu}]
+
+# Start M2 tracks over each site, as a mask (spare_sites.py). A cell with M2
+# of its own (the scan flop) shorts a start M2 wire that runs on one of its
+# tracks, and the router must then move that start net; each such track
+# counts against the site.
+set handle [open $::env(SPARE_SITES_M2)]
+gets $handle header
+if {![regexp {^# x0 \d+ site \d+ pitch (\d+)$} $header -> track_pitch]} {
+    error "spare_edit: $::env(SPARE_SITES_M2) has no header"
+}
+set track_masks {}
+while {[gets $handle line] >= 0} {
+    dict set track_masks [lindex $line 0] [lrange $line 1 end]
+}
+close $handle
+
+set metal2_shapes {}
+foreach {name master_name} [concat $contents [list tie_high $tie_high_master tie_low $tie_low_master]] {
+    set master [$db findMaster $master_name]
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            lappend boxes {*}[$mpin getGeometry]
+        }
+    }
+    set shapes {}
+    foreach box $boxes {
+        if {[[$box getTechLayer] getName] ne "M2"} continue
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend shapes [list [$box xMin] [$box xMax] [expr {$centre / $track_pitch}] \
+            [expr {([$master getHeight] - $centre) / $track_pitch}]]
+    }
+    # Shapes are looked up by the cell's width, so two masters of one width
+    # must agree.
+    set width [$master getWidth]
+    if {[dict exists $metal2_shapes $width] && [dict get $metal2_shapes $width] ne $shapes} {
+        error "spare_edit: masters of width $width differ in their M2"
+    }
+    dict set metal2_shapes $width $shapes
+}
+
+proc metal2_hits {width x y} {
+    global metal2_shapes track_masks rows sites_x0 sites_step
+    set shapes [dict get $metal2_shapes $width]
+    if {$shapes eq ""} {
+        return 0
+    }
+    set masks [dict get $track_masks $y]
+    set flipped [expr {[lindex [dict get $rows $y] 4] eq "MX"}]
+    set hits 0
+    foreach shape $shapes {
+        lassign $shape sx0 sx1 track track_flipped
+        set bit [expr {1 << ($flipped ? $track_flipped : $track)}]
+        set first [expr {($x + $sx0 - $sites_x0) / $sites_step}]
+        set last [expr {($x + $sx1 - 1 - $sites_x0) / $sites_step}]
+        for {set column $first} {$column <= $last} {incr column} {
+            if {[lindex $masks $column] & $bit} {
+                incr hits
+                break
+            }
+        }
+    }
+    return $hits
+}
+set metal2_weight [expr {$::env(SPARE_METAL2_WEIGHT_UM) * $dbu}]
+set metal2_total 0
 
 # Boxes of an earlier route's markers on tie nets (spare_avoid.py). A cell
 # within a micron of one is placed there only if nothing else fits.
@@ -206,6 +271,7 @@ proc avoided {x0 y0 x1 y1} {
 
 proc take_site {point width} {
     global local site_width row_height wire_prefix sites_x0 sites_step wire_weight avoid_cost blocked_count
+    global metal2_weight metal2_total
     lassign $point px py
     set best {}
     set best_cost {}
@@ -220,13 +286,16 @@ proc take_site {point width} {
                 set total [expr {[lindex $sums [expr {$column + $sites}]] - [lindex $sums $column]}]
                 if {$total >= $blocked_count} continue
                 set wires [expr {double($total) / $sites}]
-                set cost [expr {abs($x + $width / 2 - $px) + abs($y + $row_height / 2 - $py) + $wire_weight * $wires}]
+                set hits [metal2_hits $width $x $y]
+                set cost [expr {abs($x + $width / 2 - $px) + abs($y + $row_height / 2 - $py) + $wire_weight * $wires + \
+                    $metal2_weight * $hits}]
                 if {[avoided $x $y [expr {$x + $width}] [expr {$y + $row_height}]]} {
                     set cost [expr {$cost + $avoid_cost}]
                 }
                 if {$best_cost eq "" || $cost < $best_cost} {
                     set best [list $index $y $x]
                     set best_cost $cost
+                    set best_hits $hits
                 }
             }
         }
@@ -236,6 +305,7 @@ proc take_site {point width} {
         return {}
     }
     lassign $best index y x
+    incr metal2_total $best_hits
     lassign [lindex $local $index] y x0 x1
     set pieces {}
     if {$x > $x0} {
@@ -469,6 +539,7 @@ puts $report [format "%-28s %.3f x %.3f" "largest module extent (um)" [expr {$wi
 puts $report [format "%-28s %.2f" "reach max (um)" $reach_max]
 puts $report [format "%-28s %.2f" "reach 99% (um)" $reach_p99]
 close $report
+puts "spare_edit: [set metal2_total] start M2 tracks under spare cells' own M2"
 puts "spare_edit: reach max [format %.2f $reach_max] um, 99% [format %.2f $reach_p99] um"
 
 write_db $out/spare_edit.odb

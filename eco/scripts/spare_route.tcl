@@ -80,6 +80,7 @@ detailed_route \
     -droute_end_iter $::env(SPARE_ITERATIONS) \
     -verbose 1
 global_connect
+write_db $::env(SPARE_OUTPUT_DB).part
 
 set markers 0
 if {[file exists $out/spare_route_drc.rpt]} {
@@ -146,7 +147,7 @@ foreach name $changed {
 close $handle
 puts "spare_route: [llength $changed] start nets rerouted, $clock_nets of them clock nets"
 
-write_db $::env(SPARE_OUTPUT_DB)
+file rename -force $::env(SPARE_OUTPUT_DB).part $::env(SPARE_OUTPUT_DB)
 
 set report [open $out/spare_route.rpt w]
 puts $report [format "%-28s %d" "tie nets routed" [llength $tie_nets]]

@@ -2,14 +2,17 @@
 # ----------------------------------------------------------------------------
 # spare_sites.py    Signal wiring over each placement site
 # ----------------------------------------------------------------------------
-"""spare_sites.py DEF TECHLEF OUTPUT
+"""spare_sites.py DEF TECHLEF OUTPUT M2_OUTPUT
 
 Counts, for every site of every row of the routed DEF, the signal wires on
 M2 and M3 that pass over it: M2 wires running inside the row, M3 wires
 crossing it. A site under a signal wire or via on M1 gets BLOCKED instead,
 since a cell there would short its own M1 to it. OUTPUT holds one line a
-row, its y, then the count at each site. spare_edit.tcl reads it to keep
-the spare cells' pins clear of wires that the held route cannot move.
+row, its y, then the count at each site. M2_OUTPUT holds, in the same
+form, a mask of the M2 tracks that start wires take at each site, bit k for
+the track whose centre lies k to k + 1 track pitches above the row's base.
+spare_edit.tcl reads both, to keep the spare cells' pins clear of start
+wires, and a cell's own M2 clear of start M2.
 """
 
 import os
@@ -25,7 +28,7 @@ from eco_hold_def import layer_widths, read_sections, rule_widths, wire_shapes  
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) != 5:
         raise SystemExit(__doc__)
     with open(sys.argv[1]) as handle:
         text = handle.read()
@@ -50,6 +53,8 @@ def main():
 
     shapes = 0
     blocked = numpy.zeros((len(height), columns), dtype=bool)
+    tracks = numpy.zeros((len(height), columns), dtype=numpy.int32)
+    pitch = 36
     for entry in sections["NETS"][1]:
         if "ROUTED" not in entry:
             continue
@@ -75,13 +80,17 @@ def main():
                 blocked[first_row:last_row + 1, first_column:last_column + 1] = True
             else:
                 count[first_row:last_row + 1, first_column:last_column + 1] += 1
+                if shape[1] == "M2" and first_row == last_row:
+                    track = ((sy0 + sy1) // 2 - (y0 + first_row * row_height)) // pitch
+                    tracks[first_row, first_column:last_column + 1] |= 1 << track
             shapes += 1
     count[blocked] = BLOCKED
 
-    with open(sys.argv[3], "w") as output:
-        output.write(f"# x0 {x0} site {site} blocked {BLOCKED}\n")
-        for index, y in enumerate(height):
-            output.write(f"{y} " + " ".join(str(value) for value in count[index]) + "\n")
+    for path, values, header in ((sys.argv[3], count, f"blocked {BLOCKED}"), (sys.argv[4], tracks, f"pitch {pitch}")):
+        with open(path, "w") as output:
+            output.write(f"# x0 {x0} site {site} {header}\n")
+            for index, y in enumerate(height):
+                output.write(f"{y} " + " ".join(str(value) for value in values[index]) + "\n")
     print(f"spare_sites: {shapes} shapes over {len(height)} rows of {columns} sites, "
           f"{int(blocked.sum())} sites blocked by M1")
 
