@@ -65,7 +65,7 @@ ECO2_ROUTE_SETTINGS     = adjustments=$(ROUTE_LAYER_ADJUSTMENTS) iterations=$(EC
 ECO2_EDIT_ENV           = SPARE_INPUT_DB=$(ECO2_START) SPARE_OUT=$(ECO2_OUT) SPARE_PREFIX=$(SPARE_PREFIX) \
                           SPARE_SITES=$(ECO2_OUT)/sites.txt SPARE_SITES_M2=$(ECO2_OUT)/sites_m2.txt \
                           SPARE_WIRE_WEIGHT_UM=$(SPARE_WIRE_WEIGHT_UM) SPARE_METAL2_WEIGHT_UM=$(SPARE_METAL2_WEIGHT_UM) \
-                          SPARE_AVOID=$(ECO2_OUT)/avoid.txt SPARE_CELLS="$(SPARE_CELLS)" \
+                          SPARE_CELLS="$(SPARE_CELLS)" \
                           SPARE_TIE_HIGH=$(SPARE_TIE_HIGH) SPARE_TIE_LOW=$(SPARE_TIE_LOW) \
                           SPARE_HIGH_INPUT_CELLS="$(SPARE_HIGH_INPUT_CELLS)" SPARE_HALO_UM=$(SPARE_HALO_UM) \
                           SPARE_EDGE_UM=$(SPARE_EDGE_UM) SPARE_COLUMNS=$(SPARE_COLUMNS) SPARE_ROWS=$(SPARE_ROWS) \
@@ -86,7 +86,6 @@ $(ECO2_OUT)/5_vt.odb: $(ECO2_DIR)/stamps/route
 	    $(ECO2_RUN) -log $(ECO2_OUT)/logs/def_start.log $(BACKEND_SCRIPTS)/eco_hold_db.tcl
 	python3 $(ECO1_SCRIPTS)/spare_sites.py $(ECO2_HOLD)/routed.def $(firstword $(ECO2_LEFS)) $(ECO2_OUT)/sites.txt \
 	    $(ECO2_OUT)/sites_m2.txt
-	: > $(ECO2_OUT)/avoid.txt
 	env $(ECO2_EDIT_ENV) $(ECO2_RUN) -log $(ECO2_OUT)/logs/edit.log $(ECO1_SCRIPTS)/spare_edit.tcl
 	env $(ECO2_ROUTE_ENV) SPARE_OUTPUT_DB=$(ECO2_OUT)/spare_route.odb \
 	    $(ECO2_RUN) -log $(ECO2_OUT)/logs/route.log $(ECO1_SCRIPTS)/spare_route.tcl

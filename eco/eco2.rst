@@ -25,29 +25,31 @@ The files are listed below.
 file                          contents
 ============================  ==========================================================================================
 ``eco2.mk``                   the ECO's make targets, included by the Makefile
-``scripts/spare_sites.py``    the start database's signal wires over each placement site, from its DEF
+``scripts/spare_sites.py``    the start database's signal wires over each placement site, and its M2 tracks, from its DEF
 ``scripts/spare_edit.tcl``    the modules placed into the fill with every start cell kept, their tie nets, fill put back
-``scripts/spare_avoid.py``    router markers on tie nets, as boxes for the next round's placement to avoid
-``scripts/spare_wires.py``    the routed wiring of the tie nets, from the held-wire route's DEF
-``scripts/spare_import.tcl``  that wiring brought into the edited database
+``scripts/spare_route.tcl``   the tie nets routed in the edited database, and the start nets that the router moved
 ``scripts/spare_table.py``    the modules' table of the integration notes
 ============================  ==========================================================================================
 
 3 Stages
 --------
 
-``make eco2-route`` reads ECO 1's final database. It writes its DEF and counts, for each
-site, the M2 and M3 signal wires over it, and marks every site under a start net's M1 wire
-or M1-M2 via. It then runs up to three rounds. In each, ``spare_edit.tcl`` places every
-module's cells, one at a time, on the free site of fill nearest the module's grid point,
-where one start wire on average over the cell counts as 2 um of distance and a marked site
-is never taken. The fill under the cells is taken out, the tie nets are made, and the fill
-is put back around them. The flow's held-wire route (``flow/scripts/eco_hold_def.py`` and
-``eco_hold_route.tcl``) then makes every start net special wiring in a session read from
-DEF and routes only the tie nets. Where its markers name a tie net, the next round places
-the cells near them elsewhere. The tie nets' wires of the last round are brought into the
-edited database by ``spare_import.tcl``, so no start net's wire is rewritten and nothing
-that DEF leaves out is lost.
+``make eco2-route`` reads ECO 1's final database and writes its DEF. ``spare_sites.py``
+counts, for each site, the M2 and M3 signal wires over it, notes which M2 tracks start wires
+take there, and marks every site under a start net's M1 wire or M1-M2 via.
+``spare_edit.tcl`` then places every module's cells, one at a time, on the free site of fill
+nearest the module's grid point. One start wire on average over the cell counts as 2 um of
+distance, and each start M2 track that a spare flop's own M2 would cross counts 8 um. A
+marked site is never taken. The fill under the cells is taken out, the tie nets are made, and
+the fill is put back around them.
+
+``spare_route.tcl`` routes the tie nets in the edited database, where every net is a regular
+one. The global router routes them by name. The detailed router then runs over the whole die
+from the wires in place, so every rule of the kit is checked between the tie wires, the
+spare cells' own shapes and the start wires. Where a start wire breaks a rule against a
+spare cell or a tie wire, the router moves that start net. The stage compares every start
+net's wire before and after and lists each one that changed in ``moved_start_nets.tsv``,
+with the rules of the first pass's markers that named it.
 
 ``make eco2-final`` runs the release's final stage on that database in ``build/eco2/``, and
 ``make eco2-views`` writes the views. ``make eco2-signoff`` runs ``signoff run
@@ -55,12 +57,12 @@ signoff/wcb_eco2.toml`` beside the own checks on the ECO's database and chains, 
 hand-off reports. ``make eco2-table`` writes the modules' table into
 ``doc/eco2_spare_modules.rst``, and ``make eco2-picture`` draws the modules on the die.
 
-4 Status
---------
+4 History
+---------
 
-ECO 2 is not signed off. The held-wire route's session holds the start wires as special
-wiring, and its router does not apply corner spacing and end-of-line keep-out against
-special wiring, so the tie nets' wires break those rules beside start wires. The sign-off's
-routing check finds them (Villarrica-WCB runs, ECO 2, section 4). A detailed route of the
-whole database after the import, with every net regular, was tried and stopped (section 4
-of the record).
+Runs eco2-1 to eco2-3 routed the tie nets with the flow's held-wire route, in a session read
+from DEF in which every start net was special wiring. That router does not apply corner
+spacing or end-of-line keep-out against special wiring, and it does not check a cell's own
+shapes against it, so the sign-off's routing and LVS checks failed on the spare flops' M2
+and on tie wires beside start wires (Villarrica-WCB runs, ECO 2, section 4). The route in
+the edited database replaced it.

@@ -244,33 +244,8 @@ proc metal2_hits {width x y} {
 set metal2_weight [expr {$::env(SPARE_METAL2_WEIGHT_UM) * $dbu}]
 set metal2_total 0
 
-# Boxes of an earlier route's markers on tie nets (spare_avoid.py). A cell
-# within a micron of one is placed there only if nothing else fits.
-set avoid {}
-set handle [open $::env(SPARE_AVOID)]
-foreach line [split [string trim [read $handle]] "\n"] {
-    if {$line ne ""} {
-        lassign $line ax0 ay0 ax1 ay1
-        lappend avoid [list [expr {$ax0 - $dbu}] [expr {$ay0 - $dbu}] [expr {$ax1 + $dbu}] [expr {$ay1 + $dbu}]]
-    }
-}
-close $handle
-set avoid_cost [expr {50.0 * $dbu}]
-puts "spare_edit: [llength $avoid] marker boxes to avoid"
-
-proc avoided {x0 y0 x1 y1} {
-    global avoid
-    foreach box $avoid {
-        lassign $box bx0 by0 bx1 by1
-        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-            return 1
-        }
-    }
-    return 0
-}
-
 proc take_site {point width} {
-    global local site_width row_height wire_prefix sites_x0 sites_step wire_weight avoid_cost blocked_count
+    global local site_width row_height wire_prefix sites_x0 sites_step wire_weight blocked_count
     global metal2_weight metal2_total
     lassign $point px py
     set best {}
@@ -289,9 +264,6 @@ proc take_site {point width} {
                 set hits [metal2_hits $width $x $y]
                 set cost [expr {abs($x + $width / 2 - $px) + abs($y + $row_height / 2 - $py) + $wire_weight * $wires + \
                     $metal2_weight * $hits}]
-                if {[avoided $x $y [expr {$x + $width}] [expr {$y + $row_height}]]} {
-                    set cost [expr {$cost + $avoid_cost}]
-                }
                 if {$best_cost eq "" || $cost < $best_cost} {
                     set best [list $index $y $x]
                     set best_cost $cost
