@@ -58,7 +58,7 @@ check-four-state:
 	scripts/four_state.sh
 
 check-scan:
-	scripts/scan_shift.sh $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_CHAINS)
+	SCAN_WORK=$(CHECK_OUT)/scan_shift scripts/scan_shift.sh $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_CHAINS)
 
 # The ECO's held nets: their special wiring, which the ECO's router took as
 # fixed, against their wiring in the routing stage.

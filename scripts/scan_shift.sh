@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # scan_shift.sh    Shift simulation through every scan chain
 # ----------------------------------------------------------------------------
-# Usage: scripts/scan_shift.sh NETLIST.v [CHAINS.tsv]
+# Usage: [SCAN_WORK=folder] scripts/scan_shift.sh NETLIST.v [CHAINS.tsv]
 # The chains table has the columns chain, position (0 at scan_in), instance
 # and inverted (1 where the element receives the scan_in stream inverted).
 # A last row with the instance scan_out[CHAIN] gives the output's inversion.
@@ -10,7 +10,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 name=scan_shift
-work=build/checks/scan_shift
+# The work folder follows the check's output folder, so that the checks of
+# two levels can run at once.
+work=${SCAN_WORK:-build/checks/scan_shift}
 stop() {
     echo "missing: $1"
     echo "CHECK FAIL $name"
