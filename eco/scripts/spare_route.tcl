@@ -7,8 +7,8 @@
 # globally, by name. The detailed router starts from the wires in place and
 # reroutes only where it finds a marker; where a start wire breaks a rule
 # against a spare cell or a tie wire, that start net is rerouted too. The
-# stage lists each start net whose wire changed, with the rule of the
-# first-pass marker that named it.
+# stage lists each start net whose wire changed, with where its start wire
+# lay against the spare cells.
 read_db $::env(SPARE_INPUT_DB)
 set block [ord::get_db_block]
 set out   $::env(SPARE_OUT)
@@ -39,9 +39,9 @@ proc wire_text {net} {
     while {[set op [$decoder next]] != 12} {
         switch -- $op {
             0 - 1 - 2 { lappend text p [[$decoder getLayer] getName] }
-            4 - 5     { lappend text {*}[$decoder getPoint] }
-            6         { lappend text v [[$decoder getVia] getName] }
-            7         { lappend text t [[$decoder getTechVia] getName] }
+            4 - 5     { lappend text [join [lrange [$decoder getPoint] 0 1] ,] }
+            6         { lappend text v [[$decoder getVia] getName] l [[$decoder getLayer] getName] }
+            7         { lappend text t [[$decoder getTechVia] getName] l [[$decoder getLayer] getName] }
             8         { lappend text r }
         }
     }
@@ -72,11 +72,8 @@ puts "spare_route: global route overflow $overflow"
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The first pass's markers are kept apart, since they name the start nets
-# that break a rule against the new cells or wires before any repair.
 detailed_route \
     -output_drc $out/spare_route_drc.rpt \
-    -drc_report_iter_step 1 \
     -droute_end_iter $::env(SPARE_ITERATIONS) \
     -verbose 1
 global_connect
@@ -93,35 +90,73 @@ puts "spare_route: $markers router markers"
 # ----------------------------------------------------------------------------
 # Start nets whose wire changed
 # ----------------------------------------------------------------------------
-# Rules of the first pass's markers, by net
-set first_rules [dict create]
-set first ""
-set first_iteration ""
-foreach file [glob -nocomplain $out/spare_route_drc.rpt?*] {
-    if {![regexp {(\d+)\D*$} [string range $file [string length $out/spare_route_drc.rpt] end] -> iteration]} continue
-    if {$first_iteration eq "" || $iteration < $first_iteration} {
-        set first $file
-        set first_iteration $iteration
+# Each moved net's start wire is set against the spare cells' boxes: an M1
+# or M2 segment across a cell (where a flop's own M2 or a cell's M1 lies),
+# one within a micron of a cell (beside its pins or its tie wires), or
+# neither (the router moved the net while it repaired a marker nearby).
+set dbu [$block getDbUnitsPerMicron]
+set bucket [expr {5 * $dbu}]
+set spare_boxes [dict create]
+foreach inst [$block getInsts] {
+    if {![string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set bx [expr {([$box xMin] - $dbu) / $bucket}]} {$bx <= ([$box xMax] + $dbu) / $bucket} {incr bx} {
+        for {set by [expr {([$box yMin] - $dbu) / $bucket}]} {$by <= ([$box yMax] + $dbu) / $bucket} {incr by} {
+            dict lappend spare_boxes "$bx,$by" $entry
+        }
     }
 }
-if {$first eq ""} {
-    error "spare_route: no report of the first pass beside $out/spare_route_drc.rpt"
-}
-puts "spare_route: first-pass markers from [file tail $first]"
-if {$first ne ""} {
-    set handle [open $first]
-    set rule ""
-    while {[gets $handle line] >= 0} {
-        if {[regexp {violation type:\s*(\S+)} $line -> rule]} continue
-        if {[regexp {srcs:\s*(.*)$} $line -> sources]} {
-            foreach source $sources {
-                if {[regexp {^net:(\S+)$} $source -> name]} {
-                    dict lappend first_rules $name $rule
+
+# The nearest that any M1 or M2 segment of a wire text comes to a spare
+# cell: 0 for a crossing, 1 within a micron, 2 farther. Higher layers hold
+# no shape of the spare cells.
+proc spare_nearness {text} {
+    global spare_boxes bucket dbu
+    set nearest 2
+    set previous ""
+    set layer ""
+    set expect_layer ""
+    foreach token $text {
+        if {$expect_layer ne ""} {
+            # A new path starts afresh; a via goes on from its point on
+            # its other layer.
+            set layer $token
+            if {$expect_layer eq "p"} {
+                set previous ""
+            }
+            set expect_layer ""
+            continue
+        }
+        if {$token in {p l}} {
+            set expect_layer $token
+            continue
+        }
+        if {![regexp {^(-?\d+),(-?\d+)$} $token -> x y]} continue
+        if {$previous ne "" && $layer in {M1 M2}} {
+            lassign $previous px py
+            set x0 [expr {min($x, $px)}]
+            set x1 [expr {max($x, $px)}]
+            set y0 [expr {min($y, $py)}]
+            set y1 [expr {max($y, $py)}]
+            for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+                for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+                    if {![dict exists $spare_boxes "$bx,$by"]} continue
+                    foreach box [dict get $spare_boxes "$bx,$by"] {
+                        lassign $box cx0 cy0 cx1 cy1
+                        if {$x1 > $cx0 && $x0 < $cx1 && $y1 > $cy0 && $y0 < $cy1} {
+                            return 0
+                        }
+                        if {$x1 >= $cx0 - $dbu && $x0 <= $cx1 + $dbu && $y1 >= $cy0 - $dbu && $y0 <= $cy1 + $dbu} {
+                            set nearest 1
+                        }
+                    }
                 }
             }
         }
+        set previous [list $x $y]
     }
-    close $handle
+    return $nearest
 }
 
 set changed {}
@@ -131,18 +166,17 @@ dict for {name text} $before {
     }
 }
 set handle [open $out/moved_start_nets.tsv w]
-puts $handle "net\tsignal type\tfirst-pass marker rules"
+puts $handle "net\tsignal type\tstart wire"
 set clock_nets 0
+set places [dict create 0 0 1 0 2 0]
 foreach name $changed {
     set net [$block findNet $name]
-    set rules "none"
-    if {[dict exists $first_rules $name]} {
-        set rules [join [lsort -unique [dict get $first_rules $name]] ","]
-    }
+    set nearness [spare_nearness [dict get $before $name]]
+    dict incr places $nearness
     if {[$net getSigType] eq "CLOCK"} {
         incr clock_nets
     }
-    puts $handle "$name\t[$net getSigType]\t$rules"
+    puts $handle "$name\t[$net getSigType]\t[lindex {{M1 or M2 across a spare cell} {M1 or M2 within 1 um of one} {farther}} $nearness]"
 }
 close $handle
 puts "spare_route: [llength $changed] start nets rerouted, $clock_nets of them clock nets"
@@ -154,5 +188,8 @@ puts $report [format "%-28s %d" "tie nets routed" [llength $tie_nets]]
 puts $report [format "%-28s %s" "global route overflow" $overflow]
 puts $report [format "%-28s %d" "start nets rerouted" [llength $changed]]
 puts $report [format "%-28s %d" "clock nets among them" $clock_nets]
+puts $report [format "%-28s %d" "  M1/M2 across a spare cell" [dict get $places 0]]
+puts $report [format "%-28s %d" "  M1/M2 within 1 um of one" [dict get $places 1]]
+puts $report [format "%-28s %d" "  farther" [dict get $places 2]]
 puts $report [format "%-28s %d" "router markers" $markers]
 close $report
