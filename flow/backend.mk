@@ -111,8 +111,8 @@ BACKEND_RUN              = openroad -threads $(BACKEND_THREADS) -no_init -exit
 define backend_stamp
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo "$(2)" && $(3); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@part=$@.$$$$.new; { sha256sum $(1) && echo "$(2)" && $(3); } > $$part; \
+	if cmp -s $$part $@; then rm $$part; else mv $$part $@; echo "$@ changed"; fi
 endef
 
 .PHONY: scan cts route eco eco-fix vt final views backend-stamp-force

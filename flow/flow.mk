@@ -70,8 +70,8 @@ OPENROAD_RUN           = openroad -threads $(FLOW_THREADS) -no_init -exit
 define flow_stamp
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo "$(2)" && $(3); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@part=$@.$$$$.new; { sha256sum $(1) && echo "$(2)" && $(3); } > $$part; \
+	if cmp -s $$part $@; then rm $$part; else mv $$part $@; echo "$@ changed"; fi
 endef
 
 .PHONY: synth floorplan place check-floorplan flow-stamp-force
