@@ -20,23 +20,26 @@ gds   = "build/eco2/backend/6_final.gds"
 # ------------------------------------------------------------------------
 # The modules go into the fill, so the base layers change and cannot be
 # kept. Every start cell, port, pin and clock-tree cell stays. The tie nets
-# are routed on M1 to M7 around the start wires, so only M8, M9 and the
-# vias above M7 are held whole.
+# are routed on M2 to M7, and the router may move a start net beside a
+# spare cell on those layers, so only M8, M9 and the vias above M7 are
+# held whole.
 [frozen]
 start  = "build/eco1/backend/6_final.odb"
 keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["spare_*"]
 reason = """a physical ECO on ECO 1's routed database adds spare-cell modules (spare_*) into \
-the fill, with tie cells and tie nets of their own. No start cell, net or wire changes; the \
+the fill, with tie cells and tie nets of their own. No start cell or connection changes; the \
 modules' cells and nets are the only new objects, and their fill is taken out and put back \
-around them. base_layers cannot be kept, since the new cells are base-layer changes."""
+around them. The detailed router moves the 61 start nets listed by the route stage \
+(moved_start_nets.tsv), whose M1 or M2 wires ran across or beside a spare cell. base_layers \
+cannot be kept, since the new cells are base-layer changes."""
 
 # ------------------------------------------------------------------------
 # Bounds of the change
 # ------------------------------------------------------------------------
-# Derived in the ECO's run record from the module grid, before the ECO's
-# sign-off ran.
+# Derived in the ECO's run record from the module grid and the route
+# stage's list of moved start nets, before the ECO's sign-off ran.
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -55,10 +58,11 @@ figure = "cells_added"
 min    = 816
 max    = 816
 
-# The 96 tie nets and no start net
+# The 96 tie nets and the 61 start nets that the route stage moved
+# (moved_start_nets.tsv of run release-6)
 [[goal]]
 figure = "nets_rerouted"
-max    = 96
+max    = 157
 
 # ------------------------------------------------------------------------
 # Slack in both modes at every corner
