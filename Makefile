@@ -62,7 +62,9 @@ ci-floorplan: check-floorplan
 # Every level in turn: the release database, then ECO 1 on it, then ECO 2 on
 # ECO 1. Each level's views and sign-off run beside the next level's stages,
 # which only read its final database, and its log is printed when it ends.
-# The levels' own checks never overlap, since they share scratch folders.
+# The levels' own checks never overlap, although each writes its scratch files
+# under its own level's folder, and the stamps that two levels check at once are
+# written through files of their own.
 SIGNOFF_LOGS         := $(BUILD)/signoff-logs
 SIGNOFF_SIDE_THREADS := 6
 

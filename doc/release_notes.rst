@@ -6,10 +6,67 @@ Villarrica-WCB, the write-combining coherent proxy buffer, is released as a flat
 ASAP7. Each release is the commit that records the run which made and judged its
 database. The runs are named as in the run table (Villarrica-WCB runs, section 1).
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Change
+----------
+
+Release 1.4 adds 48 modules of spare cells to release 1.3's final database, so that a later
+change can be made in metal only, from gates that are already in the layout. Each module
+holds two SDFHx1 scan flops, two inverters, two buffers, two NAND2, two NOR2, an AOI22, an
+OAI22, an XOR2, an XNOR2 and an AO22, with its own tie-high and tie-low cells: 816 cells of
+88.9 um2, 1.06% of the logic's area, with every logic cell within 19.51 um of a module. No
+port, register, latency or throughput changes, and the logic is release 1.3's. The change
+is ECO 2, made by scripted stages (``eco/eco2.mk``) on release 1.3's final database, with
+its own sign-off configuration ``signoff/wcb_eco2.toml`` (named ``wcb_eco2``). The modules
+are listed in the integration notes, appendix B.
+
+1.2 Runs and sign-off
+---------------------
+
+Release 1.4 is the commit that records run release-6 (Villarrica-WCB runs, release-6). It is
+the rerun of ``make signoff`` from the kept stages of run release-5, whose release and ECO 1
+stages ran from an empty build folder and which the end of its working day cut at ECO 2's own
+checks. Only ECO 2's stages ran again. Each level's sign-off printed its verdict:
+
+::
+
+    SIGNOFF PASS wcb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS wcb_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and every own check and hand-off report of the three levels passed. ECO 2's stages
+stopped once on a stamp that two levels wrote at once, and were run again as separate commands beside
+ECO 1's sign-off, as described in the run record. The release run
+``signoff run signoff/wcb_eco2.toml --release`` followed on the same database.
+
+1.3 What the ECO changed
+------------------------
+
+- 816 cells added, none removed, moved or resized (fill aside: 3,297 fill cells were taken
+  out from under the modules and fill was put back around them).
+- 157 nets rerouted: the 96 tie nets and 61 start nets, which the detailed router moved
+  where their M1 or M2 wires ran across or beside a spare cell. No clock net moved.
+- Setup at SS in ``func`` +7.6 ps against +7.7 ps in release 1.3, hold at FF +5.2 ps in
+  both, insertion delay of ``clk_core`` at SS 326.4 ps against 326.3 ps, skew unchanged.
+
+1.4 Open points
+---------------
+
+- 61 start nets were rerouted, where the aim was to move none. The spare flops' own M2
+  crosses 58 start M2 tracks, since few sites within the modules' reach are clear of start
+  M2.
+- The open points of release 1.3 (section 2.5) stand: setup at SS +7.6 ps, hold at FF
+  +5.2 ps against the Vt stage's 6 ps aim, one surviving mutant, and figures on the SRAM's
+  typical-only view that are estimates.
+- No planted fault is listed for ``wcb_eco2``, since the ECO adds no logic; its faults
+  check is not applicable.
+
+2 Release 1.3
+=============
+
+2.1 Change
 ----------
 
 Release 1.3 adds the read-only register SNOOPS at 0x048, which holds the number of snoops
@@ -24,7 +81,7 @@ with the configuration ``signoff/wcb_eco1.toml`` (named ``wcb_eco1``) and the pr
 own checks. ``make eco-views`` writes the ECO's hand-off views. The runs are described in
 the run record *Runs eco1-1 to eco1-3: ECO 1, the snoop counter, release 1.3*.
 
-1.2 Runs and sign-off
+2.2 Runs and sign-off
 ---------------------
 
 Run eco1-3 made the ECO from a clean clone of commit dc7e36e whose build folder was
@@ -42,7 +99,7 @@ commit ab61a33 with an empty HOME took 17.0 minutes (1,021 s, 8 passed) in run c
 that time synthesis took 119 s, the placement lane 902 s, the function lane 679 s and the
 models lane with the ECO's step 242 s.
 
-1.3 Goals and results
+2.3 Goals and results
 ---------------------
 
 The ECO's targets are the ``[[goal]]`` entries of its sign-off configuration, which were
@@ -86,7 +143,7 @@ sign-off                           every check passes                     SIGNOF
                                                                           run
 =================================  =====================================  =========================================
 
-1.4 Faults fixed by ECO stages
+2.4 Faults fixed by ECO stages
 ------------------------------
 
 Three faults of the first runs were fixed by ECO stages.
@@ -103,7 +160,7 @@ Three faults of the first runs were fixed by ECO stages.
   now takes out every via of the stack within 100 nm of the short, 8 rail vias under the
   4 shorts.
 
-1.5 Open points
+2.5 Open points
 ---------------
 
 The following points were open or weak at release:
@@ -118,10 +175,10 @@ The following points were open or weak at release:
 - Chains 3 and 4 change their inversion, and the longest chain grows to 554 flops.
 - The SRAM figures remain estimates.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.2 is the hand-off of the commit that records run release-4 (3fbba50). The
@@ -136,7 +193,7 @@ The sign-off command now reads a run-time copy of the kit's SRAM view, with its
 alone. Until release 1.1 the IR item was open with a reason starting 'tool:', and an own
 check stood in for it. Both are gone since run release-4.
 
-2.2 Runs and sign-off
+3.2 Runs and sign-off
 ---------------------
 
 Run release-4 ran the flow from an empty build folder at commit 832808e. It reproduced the
@@ -163,7 +220,7 @@ Synthesis took 102 s, the placement lane 723 s and the function lane 519 s. At c
 80fad4f, beside an 8-thread detailed route, CI took 18.7 minutes (run ci-2). With the
 steps one after another it took about 37 minutes (run ci-1).
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 The specification's targets are compared below with the figures of release 1.2. The
@@ -229,7 +286,7 @@ sign-off                   pass at every corner        SIGNOFF PASS, 30 checks p
                                                        applicable), release run SIGNOFF PASS
 =========================  ==========================  ==========================================  ==========
 
-2.4 Open points
+3.4 Open points
 ---------------
 
 The following points stayed open or weak:
@@ -241,7 +298,7 @@ The following points stayed open or weak:
 - Every figure on a path through an SRAM, and the power and drop at 1.2 mW per SRAM, are
   estimates on the typical-only placeholder view.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is the hand-off of the commit that records run release-3 (7204b06). It adds to
@@ -266,7 +323,7 @@ row, and lock was not applicable in both runs and passed when run alone.
 The release run failed on ir alone, and the block was not signed off while that row was
 open. Mutant 16 still survived the mutants check, which simulates without assertions.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is the hand-off of the commit that records run release-2 (891d1e7), and all
@@ -301,7 +358,7 @@ off while that row was open. The following weak points were listed:
   reset checks catch it as a planted fault.
 - Every figure on a path through an SRAM is an estimate on its typical-only view.
 
-5 RTL freeze
+6 RTL freeze
 ============
 
 From the freeze on, a change to the RTL needs a reason from a report, a review or a
@@ -326,7 +383,7 @@ die_area_um2                                                            23,352.3
 The core is sized at 52% with the taps' share (1.09%) counted, and snapped to 8 sites in
 width and 8 rows in height, so the utilisation lands at 51.90%.
 
-6 Folders
+7 Folders
 =========
 
 The folders of the repository are listed below.

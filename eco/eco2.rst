@@ -66,3 +66,11 @@ spacing or end-of-line keep-out against special wiring, and it does not check a 
 shapes against it, so the sign-off's routing and LVS checks failed on the spare flops' M2
 and on tie wires beside start wires (Villarrica-WCB runs, ECO 2, section 4). The route in
 the edited database replaced it.
+
+5 Status
+--------
+
+ECO 2 is signed off: run release-6's ``make eco2-signoff`` printed SIGNOFF PASS wcb_eco2
+(30 passed), and its own checks and hand-off reports passed. The route moved 61 start nets
+beside the spare cells, which its list names; every other start wire is kept (Villarrica-WCB
+runs, ECO 2, section 4.5).

@@ -34,6 +34,8 @@ eco1-3     ab61a33     ECO sign-off    +7.7       0             +5.2    0       
 release-5  944c917     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
 eco2-1     4430ac7     ECO sign-off    +7.7       0             +5.2    0         172    8,479.0     64,589
 eco2-2     944c917     ECO sign-off    +7.7       0             +5.2    0         209    8,479.0     64,589
+eco2-4     5a6a4e1     ECO route       n/a        n/a           n/a     0         0      8,479.0     64,589
+release-6  8e377fb     ECO sign-off    +7.6       0             +5.2    0         0      8,479.0     64,589
 =========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
 
 The RTL runs of the testbench, the sign-off checks and the project's own checks are
@@ -141,6 +143,16 @@ eco1-record   841c24d     signoff run signoff/wcb_eco1.toml     bench 16 of 16; 
 eco1-wrap-1   0befb5a     make eco1-wrap eco1-wrap-bad-input    the wrap case passes (SNOOPS deposited at
                                                                 0xFFFF_FFF0, 17 snoops back to back); with bit
                                                                 31 stuck at 0 it fails at its first snapshot
+eco2-rec      cb99977     signoff run signoff/wcb_eco2.toml     23 figures written for wcb_eco2; routing fails
+                          --only bench,size,placement,routing,  (run eco2-2's markers), goals errs (no frozen
+                          power,slack,constrained,exceptions,   figure in the run)
+                          goals --record on eco2-2's database
+ci-5          44c64c7     .ci/run from a clean clone, empty     8 passed in 1,459 s (synthesis 166 s, placement
+                          HOME, beside ECO 2's sign-off         lane 1,179 s, function lane 896 s, ECO step 306 s)
+release-6     f8a138a to  make signoff from run release-5's     SIGNOFF PASS wcb (30 passed), wcb_eco1 (31) and
+              44c64c7     kept stages, ECO 2's level as         wcb_eco2 (30); every own check and hand-off
+                          separate commands after a stamp       report passes; the release run of wcb_eco2
+                          race; signoff --release of wcb_eco2   prints SIGNOFF PASS (30 passed)
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final
@@ -172,8 +184,11 @@ The records below give the cause and the fix of each deciding run.
 - ``ir_cuts.rst``: the static drop of grids that differ only in the cuts of the M4-M5 vias.
 - ``release_5.rst``: ``make signoff`` through the ECO chain from an empty build folder, and
   release 1.2 rebuilt unchanged with the changed final stage.
-- ``eco_2.rst``: the spare-cell modules of ECO 2, their bounds and the faults of its first
-  runs; picture ``eco_2.png`` (``make eco2-picture``).
+- ``eco_2.rst``: the spare-cell modules of ECO 2, their bounds, the faults of its first
+  runs and the route in the edited database; picture ``eco_2.png`` (``make eco2-picture``,
+  run release-6).
+- ``release_6.rst``: ``make signoff`` through ECO 2 from the kept stages of run release-5,
+  and release 1.4.
 - ``full_5.rst``: ``make signoff`` with the Vt stage's new margins, the fill credit check
   and the planted faults.
 - ``clock_rule.rst``: runs eco-keep and route-w2, the clock nets through the ECO's reroute

@@ -2,24 +2,35 @@ ECO 2: spare-cell modules on release 1.3
 ========================================
 
 ECO 2 puts modules of spare cells into the fill of release 1.3's final database, so that a
-later change can be made in metal only. No start cell, net or wire changes. The runs are
+later change can be made in metal only. No start cell or connection changes. In the
+database that is signed off, the router moved 61 start nets whose M1 or M2 wires ran across
+or beside a spare cell, and every other start wire is as it was (section 4.5). The runs are
 listed below.
 
-=======  ===============================  ==================================================================
-run      from                             what ran
-=======  ===============================  ==================================================================
-eco2-1   build folder of run eco1-2       the stages of commit 4430ac7 on ECO 1's final database (the route
+=========  =============================  ==================================================================
+run        from                           what ran
+=========  =============================  ==================================================================
+eco2-1     build folder of run eco1-2     the stages of commit 4430ac7 on ECO 1's final database (the route
                                           stage's last two commands by hand, after its shell stopped on a
                                           clean round), then ``signoff run signoff/wcb_eco2.toml --record``
                                           at 8575529, stopped once LVS, routing and parasitics had failed
-eco2-2   the same                         the stages of commit 944c917 in a folder of their own, then
+eco2-2     the same                       the stages of commit 944c917 in a folder of their own, then
                                           ``signoff run signoff/wcb_eco2.toml``
-eco2-3   eco2-2's database                a detailed route of the whole database after the import, with
+eco2-3     eco2-2's database              a detailed route of the whole database after the import, with
                                           every net regular, stopped in its second iteration
-=======  ===============================  ==================================================================
+eco2-4     a copy of run release-5's      the route stage of commit 5a6a4e1 (the tie nets routed in the
+           release and ECO 1 stages       edited database), with no flop M2 weight; it stopped at its end
+                                          (section 4.4)
+eco2-rec   eco2-2's database              ``signoff run signoff/wcb_eco2.toml --only bench,size,placement,``
+                                          ``routing,power,slack,constrained,exceptions,goals --record`` at
+                                          cb99977, the first record of the ECO's figures
+release-6  run release-5's build folder   the stages at commit 8e377fb, then ``make eco2-signoff`` at
+                                          44c64c7, within run release-6 (Villarrica-WCB runs, release-6)
+=========  =============================  ==================================================================
 
-The runs read ECO 1's final database of run eco1-2's build folder, whose DEF equals
-that of run eco1-3's clean clone byte for byte.
+Runs eco2-1 to eco2-3 read ECO 1's final database of run eco1-2's build folder, whose DEF
+equals that of run eco1-3's clean clone byte for byte. Runs eco2-4 and release-6 read that of
+run release-5, which made ECO 1 again from an empty build folder.
 
 1 Modules
 =========
@@ -65,22 +76,51 @@ move to the standard-cell columns beside them.
 
 Each cell goes to the free site nearest its module's grid point. The start database's M2
 and M3 signal wires over each site are counted from its DEF (``spare_sites.py``), and one
-wire on average over a cell's sites counts as 2 um of distance, because a pin under held
-wires can be reached only across them.
+wire on average over a cell's sites counts as 2 um of distance, because a pin under start
+wires can be reached only by moving them. SDFHx1 is the one cell of the mix with M2 of its
+own: four shapes on the row's third to sixth tracks over most of its 1.35 um width. Each
+start M2 track that those shapes would cross counts 8 um more against a flop's site. In
+scratch runs of the placement alone, the tracks crossed under the 96 flops and the farthest
+logic cell's distance to a module were as below; 8 um was taken.
+
+=========  ==============  ================  ==============
+weight     tracks crossed  reach, max (um)   reach, 99% (um)
+=========  ==============  ================  ==============
+0          159             19.06             15.02
+2          81              19.06             15.03
+4          65              19.51             15.11
+6          59              19.51             15.13
+8          58              19.51             15.13
+10         57              19.51             15.11
+=========  ==============  ================  ==============
+
+A larger weight gains little, since the placement searches a window of 8 um about the grid
+point first, and few sites in it are clear of start M2.
 
 2 Routing of the tie nets
 =========================
 
-The tie nets are routed by the flow's held-wire route. A session read from DEF makes every
-start net special wiring, routes the tie nets around it and writes DEF. Only the tie nets'
-wires are brought back into the edited database, so every start net keeps its wires, and
-nothing that DEF leaves out is lost.
+The tie nets are routed in the edited database, where every net is a regular one
+(``spare_route.tcl``). The global router routes the 96 tie nets by name. The detailed
+router then runs over the whole die from the wires in place, so that every rule of the kit
+is checked between the tie wires, the spare cells' own shapes and the start wires. It
+reroutes only where it finds a marker. A start net whose wire breaks a rule against a
+spare cell or a tie wire is moved there. The stage compares each start net's wire before
+and after, entry by entry as the wire decoder reads it, and lists every net that changed in
+``moved_start_nets.tsv``, with whether its start M1 or M2 ran across a spare cell, within
+1 um of one, or farther.
+
+Runs eco2-1 to eco2-3 used the flow's held-wire route instead: a session read from DEF
+made every start net special wiring and routed the tie nets around it. That route kept
+every start wire, but its router checks neither corner spacing nor end-of-line keep-out
+against special wiring, nor a cell's own shapes against it (section 4).
 
 3 Bounds of the change
 ======================
 
-The goals of ``signoff/wcb_eco2.toml`` follow from the module grid and were written before
-the ECO's sign-off ran. They are given below.
+The goals of ``signoff/wcb_eco2.toml`` follow from the module grid and the route stage's
+list of moved start nets, and were written before the ECO's sign-off ran. Runs eco2-1 and
+eco2-2 ran with a bound of 96 nets, for the held-wire route. They are given below.
 
 =================  =====  ==============================================================
 figure             bound  derivation
@@ -91,8 +131,9 @@ cells_removed      0      no start cell is removed; the fill under the modules i
                           and put back around them (the command's count of fill is
                           given in section 5)
 cells_added        816    exactly 48 modules of 17 cells
-nets_rerouted      96     the two tie nets of each module, and no start net, since the
-                          held-wire route cannot move a start wire
+nets_rerouted      157    the two tie nets of each module (96) and the 61 start nets that
+                          the route stage of run release-6 moved, as its list gives them,
+                          before the ECO's sign-off ran (section 4.5)
 slack              0      setup and hold in both modes at SS, TT and FF
 =================  =====  ==============================================================
 
@@ -100,15 +141,15 @@ The frozen table starts from ECO 1's final database and keeps ports, netlist, lo
 tree, placement, pins, pin order and outline, with the modules' cells and nets
 (``spare_*``) as its only exception. The base layers cannot be kept, since the modules are
 new cells in them. Of the metal layers, M8, M9 and the vias above M7 are held whole, since
-the tie nets' route may use M1 to M7.
+the tie nets and the moved start nets are routed on M2 to M7.
 
 4 Runs and what failed
 ======================
 
-The module grid gave the same placement in every run: 48 modules, 816 cells, no start cell
-moved, the nearest module at most 18.9 um (eco2-1) and 19.3 um (eco2-2) from any logic
-cell's centre, 15.0 um for 99% of them. The tie nets' route took about 10 minutes a round
-on 8 threads (peak 13.8 GB). The rounds ended with the markers below.
+Every run placed 48 modules of 816 cells and moved no start cell. Runs eco2-1 and eco2-2
+placed the nearest module at most 18.9 um and 19.3 um from any logic cell's centre, 15.0 um
+for 99% of them. In those runs the held-wire route took about 10 minutes a round on 8
+threads (peak 13.8 GB), and the rounds ended with the markers below.
 
 =======  ==========================  ==========================  ==========================
 run      round 1                     round 2                     round 3
@@ -198,55 +239,109 @@ module's flops first. Such sites are few near the grid points. The nearest modul
 up to 33.0 um from a logic cell (24.0 um for 99%), and one module spread over 48 x 16 um.
 That is outside the 20 um asked for, so it was not taken into the stages.
 
+4.4 Run eco2-4
+--------------
+
+The route in the edited database ran on eco2-4's placement, with no flop M2 weight (reach
+19.06 um, 159 start M2 tracks under the flops). The global route of the 96 tie nets had no
+overflow. The detailed router's markers fell from 465 after its first pass to 209, 215, 16
+and none, in 44 minutes 46 seconds on 8 threads (peak 23.0 GB). The script file was edited
+while the tool was still reading it, and the session stopped after the route on a command
+cut in two (``STA-0341``), before it wrote its database or its list of moved nets. Since
+then the stage writes its database before it compares the wires.
+
+4.5 Run release-6
+-----------------
+
+Run release-6 made the stages of commit 8e377fb from run release-5's ECO 1 database, with
+the flop M2 weight of 8 um (reach 19.51 um, 99% at 15.13 um, 58 start M2 tracks under the
+flops, 3,297 fill cells taken out and put back). The route stage's own lines::
+
+    spare_route: 65603 start nets recorded
+    spare_route: global route overflow 0
+    [INFO DRT-0199]   Number of violations = 395.     (pass 1)
+    [INFO DRT-0199]   Number of violations = 122.     (pass 2)
+    [INFO DRT-0199]   Number of violations = 119.     (pass 3)
+    [INFO DRT-0199]   Number of violations = 0.       (pass 4)
+    spare_route: 0 router markers
+    spare_route: 61 start nets rerouted, 0 of them clock nets
+
+The detailed route took 43 minutes 13 seconds on 8 threads (peak 22.9 GB).
+
+The stage's report gives where the 61 moved nets' start wires lay:
+
+=======================================  =====
+start wire of a moved net                nets
+=======================================  =====
+M1 or M2 across a spare cell's box       56
+M1 or M2 within 1 um of one              5
+farther                                  0
+=======================================  =====
+
+Each moved net is a signal net beside a spare cell; no clock net moved. The list is
+written by the stage as ``build/eco2/backend/moved_start_nets.tsv``. The 56 whose start wire
+ran across a cell lie mostly under the spare flops' own M2 (58 start M2 tracks there). The
+final stage found no M3 marker on a rail and took out no rail via.
+
 5 Cells and nets
 ================
 
-Run eco2-2 added 816 cells (48 modules of 17) and 96 tie nets, took 3,297 fill cells out
-from under the modules and put fill back in the sites left around them. The frozen
-check's placement item passed with only ``spare_*`` excepted while those start fill cells
-were gone, so the command does not count fill among the start cells. Its netlist item
-allowed 816 changes, the new cells, and its logic and clock-tree items 96, the spare
-flops' registers and clock pins. The figures ``cells_added`` and ``nets_rerouted`` were not
-printed, since the run was stopped before its goals check, once routing had failed.
+Run release-6 added 816 cells (48 modules of 17) and 96 tie nets, took 3,297 fill cells out
+from under the modules and put fill back in the sites left around them. The sign-off's
+frozen check passed 13 of 13 items with only ``spare_*`` excepted, so the command does not
+count fill among the start cells. Its netlist item allowed 816 changes, the new cells, and
+its logic and clock-tree items 96, the spare flops' registers and clock pins. The figures
+were as below, each within its goal.
+
+=================  =====  =====
+figure             value  goal
+=================  =====  =====
+cells_added        816    816
+cells_removed      0      0
+cells_resized      0      0
+cells_moved        0      0
+nets_rerouted      157    157
+=================  =====  =====
+
+The command's count of rerouted nets, 157, equals the 96 tie nets and the 61 moved start
+nets of the route stage's list.
 
 6 Timing before and after
 =========================
 
 The worst slack of each mode and corner in the sign-off's timing check is given below, for
-ECO 1's database (run eco1-2) and for ECO 2's (run eco2-2). Every start wire is kept, so
-the differences come from the tie nets' coupling and the changed fill alone.
+ECO 1's database and for ECO 2's, both from run release-6's sign-off runs. The differences
+come from the tie wires' coupling, the 61 moved start nets and the changed fill.
 
 =====  ======  ==============  ==============  =============  =============
 mode   corner  setup, ECO 1    setup, ECO 2    hold, ECO 1    hold, ECO 2
 =====  ======  ==============  ==============  =============  =============
-func   SS      +7.683 ps       +7.674 ps       +15.004 ps     +14.650 ps
-func   TT      +108.577 ps     +108.900 ps     +12.288 ps     +12.293 ps
-func   FF      +147.300 ps     +147.151 ps     +5.202 ps      +5.202 ps
-shift  SS      +870.238 ps     +870.238 ps     +20.111 ps     +20.334 ps
-shift  TT      +900.356 ps     +900.356 ps     +12.289 ps     +12.293 ps
+func   SS      +7.683 ps       +7.625 ps       +15.004 ps     +15.010 ps
+func   TT      +108.577 ps     +108.538 ps     +12.288 ps     +12.294 ps
+func   FF      +147.300 ps     +147.256 ps     +5.202 ps      +5.202 ps
+shift  SS      +870.238 ps     +870.238 ps     +20.111 ps     +20.327 ps
+shift  TT      +900.356 ps     +900.356 ps     +12.289 ps     +12.294 ps
 shift  FF      +915.636 ps     +915.636 ps     +5.202 ps      +5.202 ps
 =====  ======  ==============  ==============  =============  =============
 
 The final stage's report gives the insertion delay and skew at the register clock pins.
-They are equal to ECO 1's within 0.1 ps: ``clk_core`` 243.1 to 303.7 ps at SS (skew 60.6 ps)
+They are equal to ECO 1's within 0.1 ps: ``clk_core`` 243.1 to 303.8 ps at SS (skew 60.6 ps)
 and 154.5 to 206.3 ps at FF (51.9 ps), ``clk_ctl`` 3.8 ps of skew at SS and 3.6 ps at FF.
+The own clock report gives the latest arrival of ``clk_core`` at SS as 326.4 ps (326.3 ps
+for ECO 1) and its skew outside the schedule as 66.1 ps at SS and 56.5 ps at FF, as for
+ECO 1. Wire length grows from 581,510 to 582,751 um and vias from 692,304 to 696,390.
 These figures rest on the SRAM's typical-only view for paths through the SRAMs, and are
 estimates there.
 
 7 Open
 ======
 
-- LVS and routing fail on run eco2-2's database. The spare flops' own M2 lies under start
-  M2 wires, and the held-wire route breaks corner spacing and end-of-line rules against
-  start wires. A flop placement that avoids start M2 puts modules beyond the 20 um reach,
-  and a whole-die detailed route after the import moves start nets and takes over 20
-  minutes an iteration. One of the two, or start nets rerouted under the flops and beside
-  the markers with their names recorded, is the next step.
-- Run eco2-2's routing markers (209, by the check's ``violations.txt``) name 138 start nets:
-  63 beside a spare cell's own shapes and 76 beside a tie net, three clock nets among them
-  (``clknet_3_2_0_u_bank1.clock``, ``clknet_leaf_112_u_bank1.clock`` and
-  ``clknet_leaf_3_core_clock_trunk_1``). That is the size of the move that a route of the
-  start nets beside the modules would make.
-- No ECO 2 figure is in ``runs/signoff.csv``, and the goals check has not run.
-- ``make eco2-signoff`` has not run to its end, and the own checks and hand-off reports of
-  ECO 2 have not run.
+- 61 start nets were moved, where the aim was none. They are signal nets beside spare
+  cells, 56 of them with start M1 or M2 across a cell's box, most under the spare flops'
+  own M2. A placement that keeps every flop clear of start M2 put modules up to 33 um from
+  logic (section 4.3); the weight of 8 um a crossed track brought the crossed tracks from
+  159 to 58 within the reach.
+- The list of moved nets says where each start wire lay, not which rule the router found,
+  since the router writes no marker report of its first pass.
+- ECO 2 adds no logic, and its configuration lists no planted fault, so its faults check is
+  not applicable.

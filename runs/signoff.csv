@@ -63,8 +63,8 @@ wcb_eco2,max_delays_ns,1
 wcb_eco2,outline_aspect,1.49466
 wcb_eco2,partial_line_cycles_at_16_sets,8.68
 wcb_eco2,period_ns,1
-wcb_eco2,power_mw,45.5657
-wcb_eco2,setup_slack_ns,0.007674
+wcb_eco2,power_mw,45.5655
+wcb_eco2,setup_slack_ns,0.007625
 wcb_eco2,synth_cells,52296
 wcb_eco2,timed_endpoints,37957
-wcb_eco2,wire_length_um,582699
+wcb_eco2,wire_length_um,582751

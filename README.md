@@ -12,112 +12,119 @@ edge holds the configuration, the status and the counters.
 
 The block is hardened flat in ASAP7 at 1.0 GHz. It has three clocks (`clk_core`, the
 divided `clk_ctl` and `clk_scan`) and two modes (`func` and `shift`). The current database
-is that of release 1.3, which is release 1.2 with ECO 1 made on its routed database. ECO 1
-adds the read-only counter SNOOPS at 0x048 and steps the version field of ID to 0x02. ECO 2,
-which adds spare cells to release 1.3, is not signed off yet. The history of every release
-is given in the Villarrica-WCB Release Notes.
+is that of release 1.4, the end of the ECO chain: release 1.2, then ECO 1 made on its routed
+database (release 1.3), then ECO 2 made on ECO 1's. ECO 1 adds the read-only counter SNOOPS
+at 0x048 and steps the version field of ID to 0x02. ECO 2 adds 48 modules of spare cells,
+tied off and unused, for a later change in metal only. The history of every release is
+given in the Villarrica-WCB Release Notes.
 
-The picture below shows the die of release 1.3, drawn from the ECO's final database by
-`make eco1-picture`. The 18 SRAMs are dark grey, the cells of release 1.2 light grey and
-the cells added by ECO 1 red.
+The picture below shows the die of release 1.4, drawn from ECO 2's final database by
+`make eco2-picture`. The 18 SRAMs are dark grey, the cells of release 1.3 light grey and
+the spare cells red.
 
-<img src="runs/eco_1.png" width="240" alt="Die of release 1.3 with the cells added by ECO 1 in red">
+<img src="runs/eco_2.png" width="240" alt="Die of release 1.4 with the spare cells of ECO 2 in red">
 
 ## 2 Targets and results
 
-The specification's targets and the goals of the ECO's sign-off configuration are compared
-below with the results measured on the database of the latest release, release 1.3
-(ECO 1). Each figure names its run, as listed in the run table (Villarrica-WCB runs,
-section 1). The figures that the sign-off command records were written by run eco1-2, and
-run eco1-3, which rebuilt release 1.2 and made the ECO again from an empty build folder,
-passed the record check against them.
+The specification's targets and the goals of ECO 2's sign-off configuration are compared
+below with the results measured on the database of the latest release, release 1.4 (ECO 2).
+Each figure names its run, as listed in the run table (Villarrica-WCB runs, section 1). The
+logic and bench are ECO 1's, so the bench, coverage and mutant figures are those of the
+patched RTL. The figures that the sign-off command records were first written by run
+eco2-rec on an earlier ECO 2 database and renewed by run release-6's database where the
+layout sets them (Villarrica-WCB runs, release-6, section 4).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS with 5% OCV | met, worst +7.7 ps in `func` after routing and extraction | eco1-3 |
-| hold | met at SS and FF in both modes | met, worst +5.2 ps at FF in `func` and in `shift` | eco1-3 |
-| `clk_ctl` | 2.0 ns | covered by the slack check, which passes (42 of 42 items), no separate figure recorded | eco1-3 |
-| full-line rate, scaled to 16 sets | at most 4.5 cycles per line | 8.22 x 8 / 16 = 4.11 | eco1-2 |
-| partial-line rate, scaled to 16 sets | at most 9.0 cycles per line | 17.36 x 8 / 16 = 8.68 | eco1-2 |
-| ingress to request | at most 4 cycles | 4 | eco1-2 |
-| snoop to response | at most 4 cycles | 3 | eco1-2 |
-| snoop to data | at most 6 cycles | 5 | eco1-2 |
-| bench on the patched RTL | all twelve runs pass | 12 of 12 in 183,440 cycles, with a new case of snoops that miss | eco1-3 |
-| coverage | 90% of lines and branches | 100% of lines, 98.75% of branches | eco1-3 |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 in control | eco1-3 |
-| planted faults of the design review | each fails the bench or its check | not applicable, the ECO's configuration lists none | eco1-3 |
-| no control output unknown after reset | four-state Icarus run | pass on the patched RTL | eco1-3 |
-| scan shift through every chain | 16 chains, final netlist | pass, longest chain 554 flops | eco1-3 |
-| bench on both netlists | every run, random and all-ones starts | 24 of 24 | eco1-3 |
-| synthesised size | at most 1.5 x 100,000 planned cells | 47,495 logic cells | eco1-3 |
-| instance count | about 50,000 | 52,296 at synthesis, 63,773 in the layout | eco1-2, eco1-3 |
-| starting utilisation | 52% (cells, taps and macros) | 51.90%, floorplan of release 1.2 kept by the ECO | release-2 |
-| outline | 1.5:1, long side north-south | aspect 1.495, die_area_um2 23,352.3, kept from release 1.2 | eco1-2 |
-| routing and DRC | no marker | none in the routing check, DRC deck clean (3 of 3 items) | eco1-3 |
-| global-route overflow | none | 0 | eco1-3 |
-| SLVT share | at most 28% of cells | 8.64% | eco1-3 |
-| insertion delay | 350 ps on `clk_core`, 420 ps on `clk_ctl` | 326.3 ps and 296.1 ps, latest arrival with OCV at SS | eco1-3 |
-| skew | 80 ps outside scheduled offsets | `clk_core` 66.1 ps at SS and 56.5 ps at FF, `clk_ctl` 4.1 ps at SS | eco1-3 |
-| scheduled offsets | at most 100 ps | 36 SRAM clock pins, largest 67.1 ps | eco1-3 |
-| hold buffers | at most 10% of cell area | 238.2 um2, 2.84% | eco1-3 |
-| static IR drop | at most 3% per rail with 1.2 mW per SRAM | 2.568% on VDD (18 mV), 2.487% on VSS (17.4 mV) (estimate) | eco1-3 |
-| power | reported | 45.56 mW at TT, each SRAM at 1.2 mW (estimate) | eco1-3 |
-| goals of the ECO's configuration | every goal met | 26 of 26 items pass | eco1-3 |
-| sign-off | every check passes | SIGNOFF PASS in `make eco-signoff` and in the release run | eco1-3 |
+| clock | 1.0 GHz, setup at SS with 5% OCV | met, worst +7.6 ps in `func` after routing and extraction | release-6 |
+| hold | met at SS and FF in both modes | met, worst +5.2 ps at FF in `func` and in `shift` | release-6 |
+| `clk_ctl` | 2.0 ns | covered by the slack check, which passes (42 of 42 items), no separate figure recorded | release-6 |
+| full-line rate, scaled to 16 sets | at most 4.5 cycles per line | 8.22 x 8 / 16 = 4.11 | release-6 |
+| partial-line rate, scaled to 16 sets | at most 9.0 cycles per line | 17.36 x 8 / 16 = 8.68 | release-6 |
+| ingress to request | at most 4 cycles | 4 | release-6 |
+| snoop to response | at most 4 cycles | 3 | release-6 |
+| snoop to data | at most 6 cycles | 5 | release-6 |
+| bench on the patched RTL | every run passes | 16 of 16 items | release-6 |
+| coverage | 90% of lines and branches | 100% of lines, 98.75% of branches | release-6 |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 in control | release-6 |
+| planted faults | each fails the bench or its check | not applicable, ECO 2 adds no logic and its configuration lists none; ECO 1's three are judged in `wcb_eco1` (3 of 3) | release-6 |
+| no control output unknown after reset | four-state Icarus run | pass on the patched RTL | release-6 |
+| scan shift through every chain | 16 chains, final netlist | pass, longest chain 554 flops; no spare flop on a chain | release-6 |
+| bench on both netlists | every run, random and all-ones starts | 24 of 24 | release-6 |
+| synthesised size | at most 1.5 x 100,000 planned cells | 47,495 logic cells | release-6 |
+| instance count | about 50,000 | 52,296 at synthesis, 64,589 in the layout | release-6 |
+| starting utilisation | 52% (cells, taps and macros) | 51.90%, floorplan of release 1.2 kept by both ECOs | release-2 |
+| outline | 1.5:1, long side north-south | aspect 1.495, die_area_um2 23,352.3, kept from release 1.2 | release-6 |
+| spare cells | modules within about 20 um of every logic cell, about 1% of the logic's area | 48 modules of 17 cells, 88.9 um2 (1.06%), farthest logic cell 19.51 um from a module | release-6 |
+| change of ECO 2 | goals of `signoff/wcb_eco2.toml` | 816 cells added, none moved, resized or removed; 157 nets rerouted (96 tie nets and 61 start nets) against at most 157 | release-6 |
+| routing and DRC | no marker | none in the routing check, DRC deck clean (3 of 3 items), LVS 7 of 7 | release-6 |
+| global-route overflow | none | 0 | release-6 |
+| SLVT share | at most 28% of cells | 8.53% | release-6 |
+| insertion delay | 350 ps on `clk_core`, 420 ps on `clk_ctl` | 326.4 ps and 296.1 ps, latest arrival with OCV at SS | release-6 |
+| skew | 80 ps outside scheduled offsets | `clk_core` 66.1 ps at SS and 56.5 ps at FF, `clk_ctl` 4.1 ps at SS | release-6 |
+| scheduled offsets | at most 100 ps | 36 SRAM clock pins, largest 67.1 ps | release-6 |
+| hold buffers | at most 10% of cell area | 245.2 um2, 2.89%, the 96 spare buffers counted | release-6 |
+| static IR drop | at most 3% per rail with 1.2 mW per SRAM | 2.569% on VDD (18 mV), 2.487% on VSS (17.4 mV) (estimate) | release-6 |
+| power | reported | 45.57 mW at TT, each SRAM at 1.2 mW (estimate) | release-6 |
+| goals of the ECO's configuration | every goal met | 26 of 26 items pass | release-6 |
+| sign-off | every check passes | SIGNOFF PASS for `wcb`, `wcb_eco1` and `wcb_eco2` in run release-6's `make signoff` (ECO 2's level as separate commands after a stamp race), and in the release run of `wcb_eco2` | release-6 |
 
 The SRAM has a typical view only. Its delays at SS and FF are the typical ones with a 10%
 derate, so the slack of every path into and out of the SRAMs is an estimate. Its power is
 taken as the specification's 1.2 mW per SRAM, so the power and the IR drop rest on that
 assumption until the real SRAM's figure is known. On the database of release 1.2 the drop
 reaches 3% on VDD at 1.44 mW per SRAM (run headroom-b). The headroom has not been measured
-on release 1.3.
+on release 1.3 or 1.4.
 
 ## 3 Sign-off status
 
-Release 1.3 is signed off. In run eco1-3, `make eco-signoff` and the release run
-`signoff run signoff/wcb_eco1.toml --release` both printed the verdict below, and every
-one of the project's own checks passed.
+Release 1.4 is signed off. Run release-6 is the rerun of `make signoff` from the kept
+stages of run release-5, whose release and ECO 1 stages ran from an empty build folder
+(Villarrica-WCB runs, release-6). Its three levels printed the verdicts below, and every
+own check and hand-off report of each level passed.
 
 ```
-SIGNOFF PASS wcb_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS wcb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS wcb_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-Release 1.2, which `make signoff` rebuilds, was signed off at commit a60422f by run
-release-4 (SIGNOFF PASS, 30 passed, in `make signoff` and in the release run). No sign-off
-item is pending. The following points are open or weak in release 1.3:
+The release run `signoff run signoff/wcb_eco2.toml --release` on the same database printed:
 
-- Setup at SS in `func` is +7.7 ps, against +20.3 ps in release 1.2 and the Vt stage's
-  20 ps aim. The worst path is a kept one, whose start cells the ECO may not swap.
-- The ECO's route clears the wires of 4,825 nets, not only those of the 1,258 nets whose
+```
+SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+No sign-off item is pending. The following points are open or weak in release 1.4:
+
+- ECO 2's route moved 61 start nets, where the aim was to move none. They are signal nets
+  whose M1 or M2 wires ran across or beside a spare cell, 56 of them across one, most under
+  the spare flops' own M2; no clock net moved. A placement that keeps every flop clear of
+  start M2 put modules 33 um from logic, beyond the 20 um reach.
+- In run release-6, ECO 2's stages first stopped on a stage stamp that ECO 1's sign-off
+  wrote at the same moment (fixed in commit 8e377fb), and ECO 2's stages and sign-off were
+  then run as separate commands, as `make signoff` runs them. No `make signoff` from an empty build
+  folder has yet run all three levels in one invocation.
+- The figures that the sign-off command records for `wcb_eco2` were first written from run
+  eco2-2's database, which failed LVS, and renewed from run release-6's database for the
+  checks that read the layout.
+- Setup at SS in `func` is +7.6 ps, against +20.3 ps in release 1.2 and the Vt stage's
+  20 ps aim. The worst path is a kept one of ECO 1, whose start cells that ECO may not swap.
+- ECO 1's route cleared the wires of 4,825 nets, not only those of the 1,258 nets whose
   pins changed. `global_route -start_incremental` takes no routes from a database read
-  from disk, so the changed nets are routed globally by name.
-- The mutants check drew no mutant in the new logic. Three planted faults of it are now
-  listed in `signoff/wcb_eco1.toml` (a back-to-back snoop lost, a counter that wraps at
-  1,024, the shadow loaded with the hit count), and each failed the bench in the faults
-  check of a scratch run before run release-5.
-- The sign-off bench checks SNOOPS at each carry into bits 10 to 14 (16,384 snoops in the
-  registers run), and its random runs send snoops back to back. Bits 15 to 31 and the wrap
-  are checked only by `make eco1-wrap`, one of the own checks of `make eco-signoff`, since
-  its case deposits a count near 2^32 inside the design, which the sign-off bench may not do.
-- Chains 3 and 4 change their inversion, and the longest chain grows from 523 to 554
-  flops, which the test program must take in.
+  from disk, so the changed nets were routed globally by name.
+- The sign-off bench checks SNOOPS at each carry into bits 10 to 14, and its random runs
+  send snoops back to back. Bits 15 to 31 and the wrap are checked only by `make eco1-wrap`,
+  one of the own checks of `make eco-signoff`, since its case deposits a count near 2^32
+  inside the design, which the sign-off bench may not do.
+- Chains 3 and 4 change their inversion from release 1.2, and the longest chain grows from
+  523 to 554 flops, which the test program must take in. ECO 2 changes no chain.
 - The figures that rest on the SRAM's typical-only placeholder view are estimates, as
   described in section 2.
-- The final stage's removal of rail vias under M3 markers now reads the markers line by
-  line (commit 02159dc). Run release-5 rebuilt release 1.2 with it from an empty build
-  folder, equal to run release-4's database, and signed it off again (SIGNOFF PASS wcb: 30
-  passed). It then made ECO 1 again, whose sign-off, rerun by hand after a fault of the
-  chain, printed SIGNOFF PASS wcb_eco1: 31 passed, with the three planted faults of SNOOPS
-  judged.
-- ECO 2, the spare-cell modules for a later metal-only change, is not signed off. Its
-  held-wire route leaves spare flops under start M2 wires and breaks corner spacing and
-  end-of-line rules beside start wires (`runs/eco_2.rst`, section 4).
-
-Three open points of release 1.2 are not changed by the ECO. Hold at FF (+5.2 ps) stays
-below the Vt stage's 6 ps aim, and one mutant of 30 survives the mutants check. The
-held-wire option of the release's ECO stage (`ECO_REROUTE=0`) is unchanged since run
-release-1 found corner-spacing markers beside its held wires. Those points are described in the
-Villarrica-WCB Release Notes, section 2.
+- Hold at FF (+5.2 ps) stays below the Vt stage's 6 ps aim, and one mutant of 30 survives
+  the mutants check. The held-wire option of the release's ECO stage (`ECO_REROUTE=0`) is
+  unchanged since run release-1 found corner-spacing markers beside its held wires. Those
+  points of release 1.2 are described in the Villarrica-WCB Release Notes, section 3.
 
 ## 4 Tools
 
@@ -141,8 +148,8 @@ lock, design, bench, coverage, mutants and faults. The third runs the reference 
 self-test and its comparison with the kept output of each traffic file, the four-state
 Icarus run of the RTL and the ECO's step (`make ci-eco`), which synthesises the patched
 sources and runs the lock, design and bench checks of `signoff/wcb_eco1.toml`. CI ends with a line
-`ci: N passed, N failed`. From a clean clone of commit ab61a33 with an empty HOME it
-passed 8 steps in 1,021 s (run ci-4). The faults check stays in CI because it runs within
+`ci: N passed, N failed`. From a clean clone of commit 44c64c7 with an empty HOME it
+passed 8 steps in 1,459 s (run ci-5), beside a sign-off run on the same machine. The faults check stays in CI because it runs within
 the time of the placement lane, and a change to the RTL or the bench is what can let a
 planted fault pass unseen.
 
@@ -157,9 +164,10 @@ The main make targets are listed below.
 | `make sram-view`, `make sram-view-bad-input` | the run-time SRAM view in `build/sram/`, and its generator refusing its own output |
 | `make ir-headroom` | after a sign-off run, the power and IR checks again with `IR_HEADROOM_UW` of extra leakage on each SRAM, and the SRAM power at which each rail reaches 3% |
 | `make handoff` | after a sign-off run, the skew schedule, hold-buffer budget and integration tables in `build/reports/` (`make handoff-doc` copies them into `doc/`), and the views check in a fresh OpenSTA with its bad inputs, for the run named by `HANDOFF_RUN` |
-| `make signoff` | every level in turn: release 1.2 from synthesis to its final database, then its views, sign-off, own checks and hand-off (`make signoff-release`) beside ECO 1's stages, then ECO 1's views and sign-off beside ECO 2's stages, then ECO 2's sign-off (run release-5) |
+| `make signoff` | every level in turn: release 1.2 from synthesis to its final database, then its views, sign-off, own checks and hand-off (`make signoff-release`) beside ECO 1's stages, then ECO 1's views and sign-off beside ECO 2's stages, then ECO 2's sign-off (runs release-5 and release-6) |
 | `make eco-signoff`, `make eco-views` | ECO 1 from the final database of release 1.2 in `build/eco1/`, then `signoff run signoff/wcb_eco1.toml` beside the own checks on the ECO and its hand-off reports, and the ECO's views in `build/eco1/views/` (1 h 03 min for the ECO's stages on 8 threads, run eco1-3) |
-| `make eco2-route`, `make eco2-final`, `make eco2-signoff` | ECO 2 from ECO 1's final database in `build/eco2/`: the spare-cell modules and their tie nets, the final stage, and `signoff run signoff/wcb_eco2.toml` beside the own checks (Villarrica-WCB ECO 2) |
+| `make eco2-route`, `make eco2-final`, `make eco2-signoff` | ECO 2 from ECO 1's final database in `build/eco2/`: the spare-cell modules and their tie nets with the list of moved start nets, the final stage, and `signoff run signoff/wcb_eco2.toml` beside the own checks and hand-off reports (Villarrica-WCB ECO 2; 51 min to the final database on 8 threads, run release-6) |
+| `make eco2-table`, `make eco2-picture` | the modules' table of the integration notes, appendix B, and the picture of the modules on the die |
 | `make eco1-wrap` | the SNOOPS wrap case on the patched RTL and bench, and with `eco1-wrap-bad-input` on a copy with counter bit 31 stuck at 0 |
 | `make model` | the two Murphi protocol models with their fault variants, and the reference model (outside CI, about 7 minutes) |
 | `make ci` | the CI steps above |
