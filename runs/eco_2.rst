@@ -278,8 +278,24 @@ M1 or M2 within 1 um of one              5
 farther                                  0
 =======================================  =====
 
-Each moved net is a signal net beside a spare cell; no clock net moved. The list is
-written by the stage as ``build/eco2/backend/moved_start_nets.tsv``. The 56 whose start wire
+Each moved net is a signal net beside a spare cell; no clock net moved. The stage writes
+the list as ``build/eco2/backend/moved_start_nets.tsv``; run release-6's, by the place of
+the start wire, is::
+
+    M1 or M2 across a spare cell's box (56):
+    _00245_ _00608_ _04249_ _15540_ _15749_ _15768_ net11504 net14423 _17971_ _18720_
+    net14707 net14702 _19316_ net14896 net14709 net11639 net11878 _24407_ net10253 net10303
+    net11229 _32812_ _33139_ _33239_ _34321_ net13838 _35424_ net6602 net7236 _37064_
+    net11075 _39486_ _41044_ net6540 net14610 net14125 net6669 _44965_ _45021_ _45166_
+    _45382_ _45565_ net9674 net9409 net8484 net13732 net8173 net11286 net13252 net13487
+    net13794 net13822 net14927 net15585 net20194 net20385
+
+    M1 or M2 within 1 um of one (5):
+    _29751_ _35596_ _45061_ _45176_ net12816
+
+Every moved net's start wire lay on or within 1 um of a spare cell, where the router's
+markers stood against the cells' own shapes and the tie wires; no net farther away was
+moved. The stage does not record which rule named each one (section 7). The 56 whose start wire
 ran across a cell lie mostly under the spare flops' own M2 (58 start M2 tracks there). The
 final stage found no M3 marker on a rail and took out no rail via.
 
