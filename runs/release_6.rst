@@ -44,6 +44,11 @@ running, and ``make eco2-final`` was started beside it at commit 8e377fb, which 
 stamp through a file of its own and renames it. ``make eco2-views`` and ``make
 eco2-signoff`` followed as separate commands, as ``make signoff`` runs them.
 
+In a scratch makefile with the stamp recipe's two forms, three makes that checked one
+unchanged stamp at once stopped in 30 of 30 trials with the old form and in none of 30 with
+the new one. After the run, three ``make eco1-synth`` at once in run release-6's folder
+ended without an error.
+
 Commits pulled while the run went on:
 
 - e78ebaf, before ECO 1's sign-off: the scan-shift check's work folder follows the check's
