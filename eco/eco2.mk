@@ -44,7 +44,7 @@ ECO2_SETTINGS           = columns=$(SPARE_COLUMNS) rows=$(SPARE_ROWS) prefix=$(S
                           high_inputs=$(SPARE_HIGH_INPUT_CELLS) weight=$(SPARE_WIRE_WEIGHT_UM) metal2=$(SPARE_METAL2_WEIGHT_UM) fill=$(ECO_FILL_CELLS)
 ECO2_LEFS               = $(filter %.lef,$(BACKEND_KIT_SOURCES))
 
-.PHONY: eco2-route eco2-final eco2-views eco2-checks eco2-handoff eco2-signoff eco2-picture \
+.PHONY: eco2-route eco2-final eco2-views eco2-checks eco2-masks eco2-masks-bad-input eco2-handoff eco2-signoff eco2-picture \
         eco2-table eco2-stamp-force
 
 eco2-stamp-force:
@@ -152,7 +152,28 @@ ECO2_CHECK_VARS         = CHECK_OUT=$(ECO2_CHECK_OUT) CHECK_BACKEND=$(ECO2_OUT) 
 
 eco2-checks:
 	@mkdir -p $(ECO2_CHECK_OUT)
-	$(MAKE) -k check-clocks check-hold check-vt check-outline check-scan $(ECO2_CHECK_VARS)
+	$(MAKE) -k check-clocks check-hold check-vt check-outline check-scan eco2-masks eco2-masks-bad-input \
+	    $(ECO2_CHECK_VARS)
+
+# Masks that ECO 2 changed, from a layer-by-layer comparison of ECO 1's and
+# ECO 2's GDS. The layers that its frozen table holds must not change. The
+# bad input is a copy of ECO 2's GDS with one box on M8.
+GDS_LAYER_NAMES        := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+ECO2_HELD_MASKS        := V7,M8,V8,M9
+ECO2_MASKS_RUN          = $(PYTHON_EXE) $(ECO1_SCRIPTS)/gds_layers.py
+
+eco2-masks:
+	@mkdir -p $(ECO2_CHECK_OUT)
+	$(ECO2_MASKS_RUN) $(ECO1_OUT)/6_final.gds $(ECO2_OUT)/6_final.gds $(GDS_LAYER_NAMES) \
+	    $(ECO2_CHECK_OUT)/masks.txt --held $(ECO2_HELD_MASKS)
+
+eco2-masks-bad-input:
+	@mkdir -p $(ECO2_CHECK_OUT)/bad
+	$(ECO2_MASKS_RUN) --plant 80/0 $(ECO2_OUT)/6_final.gds $(ECO2_CHECK_OUT)/bad/masks_m8.gds
+	$(call check_must_fail,masks_m8_box,$(ECO2_MASKS_RUN) $(ECO1_OUT)/6_final.gds \
+	    $(ECO2_CHECK_OUT)/bad/masks_m8.gds $(GDS_LAYER_NAMES) $(ECO2_CHECK_OUT)/bad/masks_m8.txt \
+	    --held $(ECO2_HELD_MASKS))
+	rm -f $(ECO2_CHECK_OUT)/bad/masks_m8.gds
 
 eco2-handoff:
 	$(MAKE) -k skew-schedule views-check views-check-bad-inputs integration-tables $(ECO2_CHECK_VARS) \
