@@ -29,6 +29,7 @@ file                          contents
 ``scripts/spare_edit.tcl``    the modules placed into the fill with every start cell kept, their tie nets, fill put back
 ``scripts/spare_route.tcl``   the tie nets routed in the edited database, and the start nets that the router moved
 ``scripts/spare_table.py``    the modules' table of the integration notes
+``scripts/gds_layers.py``     the masks that changed between two GDS files, against the masks held
 ============================  ==========================================================================================
 
 3 Stages
@@ -52,7 +53,8 @@ net's wire before and after and lists each one that changed in ``moved_start_net
 with the rules of the first pass's markers that named it.
 
 ``make eco2-final`` runs the release's final stage on that database in ``build/eco2/``, and
-``make eco2-views`` writes the views. ``make eco2-signoff`` runs ``signoff run
+``make eco2-views`` writes the views. ``make eco2-masks``, one of the ECO's own checks,
+compares ECO 1's and ECO 2's GDS layer by layer and fails if V7, M8, V8 or M9 changed. ``make eco2-signoff`` runs ``signoff run
 signoff/wcb_eco2.toml`` beside the own checks on the ECO's database and chains, then the
 hand-off reports. ``make eco2-table`` writes the modules' table into
 ``doc/eco2_spare_modules.rst``, and ``make eco2-picture`` draws the modules on the die.

@@ -147,6 +147,8 @@ eco2-rec      cb99977     signoff run signoff/wcb_eco2.toml     23 figures writt
                           --only bench,size,placement,routing,  (run eco2-2's markers), goals errs (no frozen
                           power,slack,constrained,exceptions,   figure in the run)
                           goals --record on eco2-2's database
+masks-1       6bcb20d     make eco2-masks eco2-masks-bad-input  27 masks changed, V7, M8, V8 and M9 held and
+                          on run release-6's GDS                equal, pass; with a box on M8 it fails
 ci-5          44c64c7     .ci/run from a clean clone, empty     8 passed in 1,459 s (synthesis 166 s, placement
                           HOME, beside ECO 2's sign-off         lane 1,179 s, function lane 896 s, ECO step 306 s)
 release-6     f8a138a to  make signoff from run release-5's     SIGNOFF PASS wcb (30 passed), wcb_eco1 (31) and

@@ -299,6 +299,28 @@ moved. The stage does not record which rule named each one (section 7). The 56 w
 ran across a cell lie mostly under the spare flops' own M2 (58 start M2 tracks there). The
 final stage found no M3 marker on a rail and took out no rail via.
 
+4.6 Masks changed
+-----------------
+
+Run masks-1 compared ECO 1's and ECO 2's GDS of run release-6 layer by layer (``make
+eco2-masks``, ``eco/scripts/gds_layers.py``, 59 s with its bad input). A layer changed
+where a cell's own shapes differ by name or an instance differs over it. The changed masks
+are::
+
+    well, fin, Gate, GCut, Active, Nselect, Pselect, LIG, LISD, V0, M1, M2, V1, V2, M3, V3,
+    M4, V4, M5, V5, M6, V6, M7, SDT, SLVT, LVT, BOUNDARY
+    held masks: V7, M8, V8, M9
+    held masks changed: none
+    CHECK PASS gds_layers
+
+The base layers change with the 816 spare cells, the 3,297 fill cells taken out and the fill
+put back, and the eight masters that ECO 1's design did not use (among them AOI22xp5,
+NAND2xp5 and the tie cells in RVT). M2 to M7 and V1 to V6 change with the tie wires and the
+61 moved start nets. V7, M8, V8 and M9 are equal, as the frozen table holds them. On a copy
+of ECO 2's GDS with one box on M8, the check failed::
+
+    bad input masks_m8_box: CHECK FAIL gds_layers: M8 changed, against the masks given
+
 5 Cells and nets
 ================
 

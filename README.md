@@ -57,6 +57,7 @@ layout sets them (Villarrica-WCB runs, release-6, section 4).
 | outline | 1.5:1, long side north-south | aspect 1.495, die_area_um2 23,352.3, kept from release 1.2 | release-6 |
 | spare cells | modules within about 20 um of every logic cell, about 1% of the logic's area | 48 modules of 17 cells, 88.9 um2 (1.06%), farthest logic cell 19.51 um from a module | release-6 |
 | change of ECO 2 | goals of `signoff/wcb_eco2.toml` | 816 cells added, none moved, resized or removed; 157 nets rerouted (96 tie nets and 61 start nets) against at most 157 | release-6 |
+| masks held by ECO 2 | V7, M8, V8 and M9 unchanged | equal in a layer-by-layer comparison of the GDS of releases 1.3 and 1.4; 27 masks changed below them | masks-1 |
 | routing and DRC | no marker | none in the routing check, DRC deck clean (3 of 3 items), LVS 7 of 7 | release-6 |
 | global-route overflow | none | 0 | release-6 |
 | SLVT share | at most 28% of cells | 8.53% | release-6 |
