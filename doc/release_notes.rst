@@ -6,10 +6,79 @@ Villarrica-WCB, the write-combining coherent proxy buffer, is released as a flat
 ASAP7. Each release is the commit that records the run which made and judged its
 database. The runs are named as in the run table (Villarrica-WCB runs, section 1).
 
-1 Release 1.4
+1 Release 1.5
 =============
 
 1.1 Change
+----------
+
+Release 1.5 adds STATUS[3], "west port enabled", which reads the core's copy of ENABLE, and
+steps the version field of ID to 0x03 (0x5743_4203). After a write to ENABLE, software
+polls STATUS[3] to learn that the core has taken it; the interface specification gives the
+bound in section 7. Releases 1.2 to 1.4 read 0 at STATUS[3]. No port, latency or throughput
+changes. The change is ECO 3, made in metal and via layers alone on release 1.4's final
+database by wiring seven spare cells of module spare_0_7 (``eco/eco3.mk``,
+``eco/eco3_patch.tsv``), with its own sign-off configuration ``signoff/wcb_eco3.toml``
+(named ``wcb_eco3``). The RTL and bench changes are patches on top of ECO 1's, and the
+frozen RTL, bench and flow scripts, from which releases 1.2 to 1.4 are rebuilt, are
+unchanged. The cells used and the spare cells left are given in the integration notes,
+section 13.
+
+1.2 Runs and sign-off
+---------------------
+
+Release 1.5 is the commit that records run release-7 (Villarrica-WCB runs, release-7). It is
+``make signoff`` from a clone whose build folder was empty, cut twice by the end of a
+working session and carried on each time from its kept stages, as the run record describes.
+Each level's final database equals that of the earlier runs byte for byte. Each level's
+sign-off printed its verdict:
+
+::
+
+    SIGNOFF PASS wcb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS wcb_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS wcb_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+
+and every own check and hand-off report of the four levels passed. The release runs
+``signoff run signoff/wcb_eco2.toml --release`` and ``signoff run signoff/wcb_eco3.toml
+--release`` followed on the same databases and printed:
+
+::
+
+    SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS wcb_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+
+1.3 What the ECO changed
+------------------------
+
+- No cell added, removed, moved or resized, and the fill kept. Seven of spare_0_7's 15
+  logic cells are used, and 713 spare logic cells are left.
+- 21 nets rerouted: the 16 nets whose connections change and 5 held nets beside them,
+  which the detailed router moved within the change's window.
+- 11 masks changed (M1 to M6 and V1 to V5) by a layer-by-layer comparison of the GDS of
+  releases 1.4 and 1.5; the base layers and V6, M7, V7, M8, V8 and M9 are equal.
+- Worst slack unchanged but for hold at SS in ``func`` (+14.6 ps against +15.0 ps). At the
+  two changed register inputs, setup at SS in ``func`` is +327.5 ps or more and hold at FF
+  +57.4 ps or more (ECO 3: STATUS[3] from spare cells on release 1.4, section 7).
+
+1.4 Open points
+---------------
+
+- The detailed router's repair took M5 and M6, so 11 masks change where the guides used 7;
+  the router refuses a top layer below the ports' pins on the routed database.
+- A core's copy of ENABLE one ``clk_core`` cycle late passes the bench, since in the
+  zero-delay simulation ``clk_ctl``'s flops take a ``clk_core`` flop's new value at a shared
+  edge. The planted fault is kept in ``tests/cases/faults`` as the bench's known miss.
+- The DRC deck's windows, in three draws, covered ECO 3's window but for its top left.
+- The open points of release 1.4 (section 2.4) stand: 61 start nets moved by ECO 2's
+  route, setup at SS +7.6 ps, hold at FF +5.2 ps against the Vt stage's 6 ps aim, one
+  surviving mutant, and figures on the SRAM's typical-only view that are estimates.
+
+2 Release 1.4
+=============
+
+2.1 Change
 ----------
 
 Release 1.4 adds 48 modules of spare cells to release 1.3's final database, so that a later
@@ -22,7 +91,7 @@ is ECO 2, made by scripted stages (``eco/eco2.mk``) on release 1.3's final datab
 its own sign-off configuration ``signoff/wcb_eco2.toml`` (named ``wcb_eco2``). The modules
 are listed in the integration notes, appendix B.
 
-1.2 Runs and sign-off
+2.2 Runs and sign-off
 ---------------------
 
 Release 1.4 is the commit that records run release-6 (Villarrica-WCB runs, release-6). It is
@@ -41,7 +110,7 @@ stopped once on a stamp that two levels wrote at once, and were run again as sep
 ECO 1's sign-off, as described in the run record. The release run
 ``signoff run signoff/wcb_eco2.toml --release`` followed on the same database.
 
-1.3 What the ECO changed
+2.3 What the ECO changed
 ------------------------
 
 - 816 cells added, none removed, moved or resized (fill aside: 3,297 fill cells were taken
@@ -51,22 +120,22 @@ ECO 1's sign-off, as described in the run record. The release run
 - Setup at SS in ``func`` +7.6 ps against +7.7 ps in release 1.3, hold at FF +5.2 ps in
   both, insertion delay of ``clk_core`` at SS 326.4 ps against 326.3 ps, skew unchanged.
 
-1.4 Open points
+2.4 Open points
 ---------------
 
 - 61 start nets were rerouted, where the aim was to move none. The spare flops' own M2
   crosses 58 start M2 tracks, since few sites within the modules' reach are clear of start
   M2.
-- The open points of release 1.3 (section 2.5) stand: setup at SS +7.6 ps, hold at FF
+- The open points of release 1.3 (section 3.5) stand: setup at SS +7.6 ps, hold at FF
   +5.2 ps against the Vt stage's 6 ps aim, one surviving mutant, and figures on the SRAM's
   typical-only view that are estimates.
 - No planted fault is listed for ``wcb_eco2``, since the ECO adds no logic; its faults
   check is not applicable.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.3 adds the read-only register SNOOPS at 0x048, which holds the number of snoops
@@ -81,7 +150,7 @@ with the configuration ``signoff/wcb_eco1.toml`` (named ``wcb_eco1``) and the pr
 own checks. ``make eco-views`` writes the ECO's hand-off views. The runs are described in
 the run record *Runs eco1-1 to eco1-3: ECO 1, the snoop counter, release 1.3*.
 
-2.2 Runs and sign-off
+3.2 Runs and sign-off
 ---------------------
 
 Run eco1-3 made the ECO from a clean clone of commit dc7e36e whose build folder was
@@ -99,7 +168,7 @@ commit ab61a33 with an empty HOME took 17.0 minutes (1,021 s, 8 passed) in run c
 that time synthesis took 119 s, the placement lane 902 s, the function lane 679 s and the
 models lane with the ECO's step 242 s.
 
-2.3 Goals and results
+3.3 Goals and results
 ---------------------
 
 The ECO's targets are the ``[[goal]]`` entries of its sign-off configuration, which were
@@ -143,7 +212,7 @@ sign-off                           every check passes                     SIGNOF
                                                                           run
 =================================  =====================================  =========================================
 
-2.4 Faults fixed by ECO stages
+3.4 Faults fixed by ECO stages
 ------------------------------
 
 Three faults of the first runs were fixed by ECO stages.
@@ -160,7 +229,7 @@ Three faults of the first runs were fixed by ECO stages.
   now takes out every via of the stack within 100 nm of the short, 8 rail vias under the
   4 shorts.
 
-2.5 Open points
+3.5 Open points
 ---------------
 
 The following points were open or weak at release:
@@ -175,10 +244,10 @@ The following points were open or weak at release:
 - Chains 3 and 4 change their inversion, and the longest chain grows to 554 flops.
 - The SRAM figures remain estimates.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.2 is the hand-off of the commit that records run release-4 (3fbba50). The
@@ -193,7 +262,7 @@ The sign-off command now reads a run-time copy of the kit's SRAM view, with its
 alone. Until release 1.1 the IR item was open with a reason starting 'tool:', and an own
 check stood in for it. Both are gone since run release-4.
 
-3.2 Runs and sign-off
+4.2 Runs and sign-off
 ---------------------
 
 Run release-4 ran the flow from an empty build folder at commit 832808e. It reproduced the
@@ -220,7 +289,7 @@ Synthesis took 102 s, the placement lane 723 s and the function lane 519 s. At c
 80fad4f, beside an 8-thread detailed route, CI took 18.7 minutes (run ci-2). With the
 steps one after another it took about 37 minutes (run ci-1).
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The specification's targets are compared below with the figures of release 1.2. The
@@ -286,7 +355,7 @@ sign-off                   pass at every corner        SIGNOFF PASS, 30 checks p
                                                        applicable), release run SIGNOFF PASS
 =========================  ==========================  ==========================================  ==========
 
-3.4 Open points
+4.4 Open points
 ---------------
 
 The following points stayed open or weak:
@@ -298,7 +367,7 @@ The following points stayed open or weak:
 - Every figure on a path through an SRAM, and the power and drop at 1.2 mW per SRAM, are
   estimates on the typical-only placeholder view.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is the hand-off of the commit that records run release-3 (7204b06). It adds to
@@ -323,7 +392,7 @@ row, and lock was not applicable in both runs and passed when run alone.
 The release run failed on ir alone, and the block was not signed off while that row was
 open. Mutant 16 still survived the mutants check, which simulates without assertions.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is the hand-off of the commit that records run release-2 (891d1e7), and all
@@ -358,7 +427,7 @@ off while that row was open. The following weak points were listed:
   reset checks catch it as a planted fault.
 - Every figure on a path through an SRAM is an estimate on its typical-only view.
 
-6 RTL freeze
+7 RTL freeze
 ============
 
 From the freeze on, a change to the RTL needs a reason from a report, a review or a
@@ -383,7 +452,7 @@ die_area_um2                                                            23,352.3
 The core is sized at 52% with the taps' share (1.09%) counted, and snapped to 8 sites in
 width and 8 rows in height, so the utilisation lands at 51.90%.
 
-7 Folders
+8 Folders
 =========
 
 The folders of the repository are listed below.
@@ -401,9 +470,9 @@ folder                 contents
 ``doc/``               specification, interface, integration notes and design review
 ``flow/``              constraints by mode, and the synthesis, floorplan, power grid and
                        placement scripts
-``signoff/``           sign-off configurations of the release and of ECO 1, their shared
-                       settings and the locked limits
-``eco/``               ECO 1 with its patches, make targets and stage scripts
+``signoff/``           sign-off configurations of the release and of ECOs 1 to 3, their
+                       shared settings and the locked limits
+``eco/``               ECOs 1 to 3 with their patches, make targets and stage scripts
 ``scripts/``           the project's own checks
 ``runs/``              run table, run records and layout pictures
 =====================  ======================================================================

@@ -38,6 +38,7 @@ eco2-4     5a6a4e1     ECO route       n/a        n/a           n/a     0       
 release-6  8e377fb     ECO sign-off    +7.6       0             +5.2    0         0      8,479.0     64,589
 eco3-1     12c39ff     ECO sign-off    +7.6       0             +5.2    0         0      8,479.0     64,589
 eco3-2     12c39ff     ECO route       n/a        n/a           n/a     0         n/a    8,479.0     64,589
+release-7  6a206d9     ECO sign-off    +7.6       0             +5.2    0         0      8,479.0     64,589
 =========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
 
 The RTL runs of the testbench, the sign-off checks and the project's own checks are
@@ -179,6 +180,12 @@ eco3-drc2     c9953cd     signoff run signoff/wcb_eco3.toml     pass, 3 of 3 ite
                           --only drc --seed 2 on eco3-1         and the lower part of ECO 3's window
 eco3-drc3     c9953cd     the same with --seed 3                pass, 3 of 3 items; a window over the top right
                                                                 of ECO 3's window
+release-7     23db1f3 to  make signoff from an empty build      SIGNOFF PASS wcb (30 passed), wcb_eco1 (31),
+              6a206d9     folder through ECO 3, cut twice and   wcb_eco2 (30) and wcb_eco3 (31); every own
+                          carried on from the kept stages;      check and hand-off report passes; the release
+                          signoff --release of wcb_eco2 and     runs of wcb_eco2 and wcb_eco3 print SIGNOFF
+                          wcb_eco3                              PASS (30 and 31 passed); every final database
+                                                                equals the earlier runs' byte for byte
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final
@@ -215,6 +222,8 @@ The records below give the cause and the fix of each deciding run.
   run release-6).
 - ``release_6.rst``: ``make signoff`` through ECO 2 from the kept stages of run release-5,
   and release 1.4.
+- ``release_7.rst``: ``make signoff`` through ECO 3 from an empty build folder, in three
+  starts from the kept stages, and release 1.5.
 - ``full_5.rst``: ``make signoff`` with the Vt stage's new margins, the fill credit check
   and the planted faults.
 - ``clock_rule.rst``: runs eco-keep and route-w2, the clock nets through the ECO's reroute

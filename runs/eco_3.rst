@@ -329,5 +329,7 @@ and the four sign-offs take most of it.
 - A copy of ENABLE one ``clk_core`` cycle late passes the bench (section 8).
 - The DRC deck's windows, in three draws, cover ECO 3's window but for its top left, where
   the control registers lie (section 6).
-- Release 1.5 needs a ``make signoff`` from an empty build folder through ECO 3 and the
-  release run of ``wcb_eco3``, which have not run.
+- Release 1.5 needed a ``make signoff`` from an empty build folder through ECO 3 and the
+  release run of ``wcb_eco3``, which had not run when this record was written. Run
+  release-7 ran both later, on a database equal to run eco3-1's byte for byte
+  (``runs/release_7.rst``).

@@ -13,13 +13,12 @@ edge holds the configuration, the status and the counters.
 The block is hardened flat in ASAP7 at 1.0 GHz. It has three clocks (`clk_core`, the
 divided `clk_ctl` and `clk_scan`) and two modes (`func` and `shift`). The current database
 is that of ECO 3, the end of the ECO chain: release 1.2, then ECO 1 made on its routed
-database (release 1.3), ECO 2 made on ECO 1's (release 1.4), and ECO 3 made on ECO 2's.
+database (release 1.3), ECO 2 made on ECO 1's (release 1.4), and ECO 3 made on ECO 2's (release 1.5).
 ECO 1 adds the read-only counter SNOOPS at 0x048 and steps the version field of ID to 0x02.
 ECO 2 adds 48 modules of spare cells, tied off and unused, for a later change in metal
 only. ECO 3 adds STATUS[3], the core's copy of ENABLE, and steps ID to 0x5743_4203, by
-wiring seven of those spare cells in metal and via layers alone. Release 1.4 is the latest
-release, and ECO 3's database becomes release 1.5 once `make signoff` has run every level
-from an empty build folder (section 3). The history of every release is given in the
+wiring seven of those spare cells in metal and via layers alone. ECO 3's database is
+release 1.5, the latest release (section 3). The history of every release is given in the
 Villarrica-WCB Release Notes.
 
 The picture below shows the die, drawn from ECO 2's final database by `make eco2-picture`.
@@ -37,40 +36,40 @@ coverage and mutant figures are those of the RTL with ECO 1's and ECO 3's patche
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS with 5% OCV | met, worst +7.6 ps in `func` after routing and extraction | eco3-so |
-| hold | met at SS and FF in both modes | met, worst +5.2 ps at FF in `func` and in `shift` | eco3-so |
-| `clk_ctl` | 2.0 ns | covered by the slack check, which passes (42 of 42 items), no separate figure recorded | eco3-so |
-| full-line rate, scaled to 16 sets | at most 4.5 cycles per line | 8.22 x 8 / 16 = 4.11 | eco3-so |
-| partial-line rate, scaled to 16 sets | at most 9.0 cycles per line | 17.36 x 8 / 16 = 8.68 | eco3-so |
-| ingress to request | at most 4 cycles | 4 | eco3-so |
-| snoop to response | at most 4 cycles | 3 | eco3-so |
-| snoop to data | at most 6 cycles | 5 | eco3-so |
-| STATUS[3] after a write of ENABLE | new value from the first read accepted at the edge that samples the write response (0 `clk_ctl` cycles) | met in the bench's probe reads for 0 and 1, each with a read accepted at that edge; a copy one `clk_core` cycle late is not seen (section 3) | eco3-so |
-| bench on the patched RTL | every run passes | 16 of 16 items | eco3-so |
-| coverage | 90% of lines and branches | 100% of lines, 98.75% of branches | eco3-so |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 in control | eco3-so |
-| planted faults | each fails the bench or its check | 2 of 2 faults of ECO 3's logic fail the bench | eco3-so |
-| no control output unknown after reset | four-state Icarus run | pass on the patched RTL | eco3-chk |
-| scan shift through every chain | 16 chains, final netlist | pass, longest chain 554 flops; no spare flop on a chain | eco3-so |
-| bench on both netlists | every run, random and all-ones starts | 24 of 24 | eco3-so |
-| synthesised size | at most 1.5 x 100,000 planned cells | 47,550 logic cells | eco3-so |
-| instance count | about 50,000 | 52,370 at synthesis, 64,589 in the layout | eco3-so |
-| starting utilisation | 52% (cells, taps and macros) | 51.90%, floorplan of release 1.2 kept by every ECO | release-2 |
-| outline | 1.5:1, long side north-south | aspect 1.495, die_area_um2 23,352.3, kept from release 1.2 | eco3-so |
-| spare cells | modules within about 20 um of every logic cell, about 1% of the logic's area | 48 modules of 17 cells from ECO 2; ECO 3 uses 7 of spare_0_7, and 713 logic cells are left | eco3-1 |
-| change of ECO 3 | goals of `signoff/wcb_eco3.toml` | no cell added, removed, moved or resized; 21 nets rerouted (16 changed nets and 5 neighbours) against at most 21 | eco3-so |
-| masks changed by ECO 3 | fewest, base layers and held layers unchanged | M1 to M6 and V1 to V5; the base layers and V6, M7, V7, M8, V8 and M9 equal | eco3-so |
-| routing and DRC | no marker | none in the routing check, DRC deck clean (3 of 3 items), LVS 7 of 7 | eco3-so |
-| global-route overflow | none | 0 | eco3-1 |
-| SLVT share | at most 28% of cells | 8.53% | eco3-so |
-| insertion delay | 350 ps on `clk_core`, 420 ps on `clk_ctl` | 326.4 ps and 296.2 ps, latest arrival with OCV at SS | eco3-so |
-| skew | 80 ps outside scheduled offsets | `clk_core` 66.1 ps at SS and 56.5 ps at FF, `clk_ctl` 4.1 ps at SS | eco3-so |
-| scheduled offsets | at most 100 ps | 36 SRAM clock pins, largest 67.1 ps | eco3-so |
-| hold buffers | at most 10% of cell area | 245.2 um2, 2.89%, the 96 spare buffers counted | eco3-so |
-| static IR drop | at most 3% per rail with 1.2 mW per SRAM | 2.569% on VDD (18 mV) (estimate) | eco3-so |
-| power | reported | 45.57 mW at TT, each SRAM at 1.2 mW (estimate) | eco3-so |
-| goals of the ECO's configuration | every goal met | 26 of 26 items pass | eco3-so |
-| sign-off | every check passes | SIGNOFF PASS for `wcb_eco3` (31 passed) | eco3-so |
+| clock | 1.0 GHz, setup at SS with 5% OCV | met, worst +7.6 ps in `func` after routing and extraction | release-7 |
+| hold | met at SS and FF in both modes | met, worst +5.2 ps at FF in `func` and in `shift` | release-7 |
+| `clk_ctl` | 2.0 ns | covered by the slack check, which passes (42 of 42 items), no separate figure recorded | release-7 |
+| full-line rate, scaled to 16 sets | at most 4.5 cycles per line | 8.22 x 8 / 16 = 4.11 | release-7 |
+| partial-line rate, scaled to 16 sets | at most 9.0 cycles per line | 17.36 x 8 / 16 = 8.68 | release-7 |
+| ingress to request | at most 4 cycles | 4 | release-7 |
+| snoop to response | at most 4 cycles | 3 | release-7 |
+| snoop to data | at most 6 cycles | 5 | release-7 |
+| STATUS[3] after a write of ENABLE | new value from the first read accepted at the edge that samples the write response (0 `clk_ctl` cycles) | met in the bench's probe reads for 0 and 1, each with a read accepted at that edge; a copy one `clk_core` cycle late is not seen (section 3) | release-7 |
+| bench on the patched RTL | every run passes | 16 of 16 items | release-7 |
+| coverage | 90% of lines and branches | 100% of lines, 98.75% of branches | release-7 |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 in control | release-7 |
+| planted faults | each fails the bench or its check | 2 of 2 faults of ECO 3's logic fail the bench | release-7 |
+| no control output unknown after reset | four-state Icarus run | pass on the patched RTL | release-7 |
+| scan shift through every chain | 16 chains, final netlist | pass, longest chain 554 flops; no spare flop on a chain | release-7 |
+| bench on both netlists | every run, random and all-ones starts | 24 of 24 | release-7 |
+| synthesised size | at most 1.5 x 100,000 planned cells | 47,550 logic cells | release-7 |
+| instance count | about 50,000 | 52,370 at synthesis, 64,589 in the layout | release-7 |
+| starting utilisation | 52% (cells, taps and macros) | 51.90%, floorplan of release 1.2 kept by every ECO | release-7 |
+| outline | 1.5:1, long side north-south | aspect 1.495, die_area_um2 23,352.3, kept from release 1.2 | release-7 |
+| spare cells | modules within about 20 um of every logic cell, about 1% of the logic's area | 48 modules of 17 cells from ECO 2; ECO 3 uses 7 of spare_0_7, and 713 logic cells are left | release-7 |
+| change of ECO 3 | goals of `signoff/wcb_eco3.toml` | no cell added, removed, moved or resized; 21 nets rerouted (16 changed nets and 5 neighbours) against at most 21 | release-7 |
+| masks changed by ECO 3 | fewest, base layers and held layers unchanged | M1 to M6 and V1 to V5; the base layers and V6, M7, V7, M8, V8 and M9 equal | release-7 |
+| routing and DRC | no marker | none in the routing check, DRC deck clean (3 of 3 items), LVS 7 of 7 | release-7 |
+| global-route overflow | none | 0 | release-7 |
+| SLVT share | at most 28% of cells | 8.53% | release-7 |
+| insertion delay | 350 ps on `clk_core`, 420 ps on `clk_ctl` | 326.4 ps and 296.2 ps, latest arrival with OCV at SS | release-7 |
+| skew | 80 ps outside scheduled offsets | `clk_core` 66.1 ps at SS and 56.5 ps at FF, `clk_ctl` 4.1 ps at SS | release-7 |
+| scheduled offsets | at most 100 ps | 36 SRAM clock pins, largest 67.1 ps | release-7 |
+| hold buffers | at most 10% of cell area | 245.2 um2, 2.89%, the 96 spare buffers counted | release-7 |
+| static IR drop | at most 3% per rail with 1.2 mW per SRAM | 2.569% on VDD (18 mV) (estimate) | release-7 |
+| power | reported | 45.57 mW at TT, each SRAM at 1.2 mW (estimate) | release-7 |
+| goals of the ECO's configuration | every goal met | 26 of 26 items pass | release-7 |
+| sign-off | every check passes | SIGNOFF PASS for `wcb_eco3` (31 passed) | release-7 |
 
 The SRAM has a typical view only. Its delays at SS and FF are the typical ones with a 10%
 derate, so the slack of every path into and out of the SRAMs is an estimate. Its power is
@@ -81,20 +80,28 @@ on release 1.3, 1.4 or ECO 3's database.
 
 ## 3 Sign-off status
 
-Release 1.4 is the latest release, signed off in run release-6 (Villarrica-WCB Release
-Notes, section 1). ECO 3's database passes its own sign-off. Run eco3-so (`make
-eco3-signoff` on run eco3-1's database, made from release 1.4's final database) printed:
+Release 1.5 is the latest release, signed off in run release-7 (Villarrica-WCB Release
+Notes, section 1): `make signoff` from a clone whose build folder was empty, cut twice by
+the end of a working session and carried on from its kept stages. Every level's final
+database equals that of the earlier runs byte for byte, and each level's sign-off printed:
 
 ```
+SIGNOFF PASS wcb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS wcb_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 SIGNOFF PASS wcb_eco3: 31 passed; not applicable: antenna, rebuilt, levels
 ```
 
-Its own checks and hand-off reports passed, except the four-state run, which was given ECO
-3's changed files without ECO 1's and could not elaborate. With both sets of files it
-passed (run eco3-chk). Release 1.5 is not yet released: it needs a `make signoff` from an
-empty build folder in which every level, ECO 3 included, prints SIGNOFF PASS, followed by
-`signoff run signoff/wcb_eco3.toml --release`. No sign-off item is pending. The following
-points are open or weak:
+Every own check and hand-off report of the four levels passed. The release runs of ECO 2's
+and ECO 3's configurations (`signoff run signoff/wcb_eco2.toml --release`, then
+`signoff run signoff/wcb_eco3.toml --release`) followed on the same databases and printed:
+
+```
+SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS wcb_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+```
+
+No sign-off item is pending. The following points are open or weak:
 
 - ECO 3 changes 11 masks (M1 to M6 and V1 to V5). Its guides lay on M2 to M4, where every
   wire taken out had lain, but the detailed router's repair took M5 for 7 of the 16 changed
@@ -113,7 +120,9 @@ points are open or weak:
   die.
 - ECO 2's route moved 61 start nets, where the aim was to move none. They are signal nets
   whose M1 or M2 wires ran across or beside a spare cell; no clock net moved.
-- No `make signoff` from an empty build folder has yet run every level in one invocation.
+- A whole `make signoff` from an empty build folder takes about 9 h 10 min on this
+  machine (run release-7), more than one working session, so run release-7 ran in three
+  starts from its kept stages.
 - Setup at SS in `func` is +7.6 ps, against +20.3 ps in release 1.2 and the Vt stage's
   20 ps aim. The worst path is a kept one of ECO 1, whose start cells that ECO may not swap.
 - The sign-off bench checks SNOOPS at each carry into bits 10 to 14. Bits 15 to 31 and the
