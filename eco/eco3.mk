@@ -15,7 +15,7 @@ ECO3_THREADS           := 8
 ECO3_RUN                = openroad -threads $(ECO3_THREADS) -no_init -no_splash -exit
 
 .PHONY: eco3-src eco3-synth eco3-diff eco3-edit eco3-route eco3-final eco3-views eco3-checks eco3-masks \
-        eco3-masks-bad-input eco3-handoff eco3-signoff eco3-paths eco3-picture eco3-stamp-force ci-eco3
+        eco3-masks-bad-input eco3-source eco3-source-bad-input eco3-handoff eco3-signoff eco3-paths eco3-picture eco3-stamp-force ci-eco3
 
 eco3-stamp-force:
 
@@ -167,6 +167,7 @@ eco3-checks: eco3-src
 	$(MAKE) -k check-clocks check-hold check-vt check-outline check-scan eco3-masks eco3-masks-bad-input \
 	    $(ECO3_CHECK_VARS) || status=1; \
 	scripts/four_state.sh $(ECO3_RTL_CHANGED) || status=1; \
+	$(MAKE) -k eco3-source eco3-source-bad-input || status=1; \
 	exit $$status
 
 # Masks that ECO 3 changed, from a layer-by-layer comparison of ECO 2's and
@@ -187,6 +188,24 @@ eco3-masks-bad-input:
 	    $(ECO3_CHECK_OUT)/bad/masks_m7.gds $(GDS_LAYER_NAMES) $(ECO3_CHECK_OUT)/bad/masks_m7.txt \
 	    --allowed $(ECO3_ALLOWED_MASKS))
 	rm -f $(ECO3_CHECK_OUT)/bad/masks_m7.gds
+
+# STATUS[3]'s source against the west port's gate, in the registers and
+# resets runs. In the zero-delay simulation a copy one clk_core cycle late
+# still meets the bench's bound, so a monitor bound into the RTL compares the
+# two mid-cycle. The bad input is that planted fault.
+ECO3_SOURCE            := $(ECO3_DIR)/source_check
+ECO3_SOURCE_RUN         = eco/scripts/status3_source.sh $(ECO3_SRC)/design.json
+
+eco3-source: eco3-src
+	$(ECO3_SOURCE_RUN) $(ECO3_SOURCE)/clean
+
+eco3-source-bad-input: CHECK_OUT := $(ECO3_SOURCE)
+eco3-source-bad-input: eco3-src
+	rm -rf $(ECO3_SOURCE)/bad && mkdir -p $(ECO3_SOURCE)/bad
+	cp -r $(ECO3_SRC)/rtl $(ECO3_SOURCE)/bad/rtl
+	patch -s --no-backup-if-mismatch $(ECO3_SOURCE)/bad/rtl/wcb.sv tests/cases/faults/status3_copy_one_cycle_late.patch
+	$(call check_must_fail,status3_copy_one_cycle_late,$(ECO3_SOURCE_RUN) $(ECO3_SOURCE)/bad/bench \
+	    $(ECO3_SOURCE)/bad/rtl)
 
 eco3-handoff:
 	$(MAKE) -k skew-schedule views-check views-check-bad-inputs integration-tables $(ECO3_CHECK_VARS) \

@@ -67,3 +67,13 @@ in both modes, from the sign-off's timing facts.
 ``make eco3-masks`` compares the GDS of ECO 2 and ECO 3 layer by layer and fails if a mask
 other than M1 to M6 and V1 to V5 changed. ``make eco3-masks-bad-input`` must see it fail on
 a copy of ECO 3's GDS with one box on M7.
+
+``make eco3-source`` builds the patched RTL and bench with a monitor bound into ``wcb``
+(``eco/status3_source_monitor.sv``). At every falling edge of the core clock after the
+first core reset, it compares the copy of ENABLE that the control registers read for
+STATUS[3] with the copy that gates the west port, and it counts the changes of the latter.
+The registers and resets runs must each pass, see at least one change and no difference.
+The bench alone cannot see a copy one ``clk_core`` cycle late, because in the zero-delay
+simulation ``clk_ctl``'s flops take a ``clk_core`` flop's new value at a shared edge.
+``make eco3-source-bad-input`` must see the check fail on that planted fault. Both run
+among ECO 3's own checks.

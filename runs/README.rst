@@ -186,6 +186,9 @@ release-7     23db1f3 to  make signoff from an empty build      SIGNOFF PASS wcb
                           signoff --release of wcb_eco2 and     runs of wcb_eco2 and wcb_eco3 print SIGNOFF
                           wcb_eco3                              PASS (30 and 31 passed); every final database
                                                                 equals the earlier runs' byte for byte
+eco3-src-1    7b7fd0b     make eco3-source                      pass: 30 and 28 changes of the core's copy, no
+                          eco3-source-bad-input on ECO 3's      difference; the copy one clk_core cycle late
+                          patched RTL                           fails at 453 ns
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final

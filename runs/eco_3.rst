@@ -300,6 +300,9 @@ Such a copy changes at the ``clk_core`` edge that is also the ``clk_ctl`` edge a
 read accepted at edge 0 takes its data. In the zero-delay simulation the ``clk_ctl`` flops
 there already see the new value, while in silicon they take the old one. The fault is kept
 in ``tests/cases/faults`` as the bench's known miss and is not listed in the configuration.
+A later own check, ``make eco3-source`` (run eco3-src-1, after run release-7), compares
+STATUS[3]'s source with the west port's gate mid-cycle in the registers and resets runs,
+and catches it; see section 11.
 A copy two cycles late fails the registers run. The default draw of the mutants check put no
 mutant in the new logic; 15 changes made to a scratch copy of it, each run through the
 twelve runs, were all caught but the one-cycle copy. Coverage stays at 622 of 622 lines
@@ -326,10 +329,35 @@ and the four sign-offs take most of it.
   router took M5 and M6 in its repair, and it refuses a top layer below the ports' pins on
   a routed database (run eco3-2).
 - The router moved 5 held nets beside the new wires.
-- A copy of ENABLE one ``clk_core`` cycle late passes the bench (section 8).
+- A copy of ENABLE one ``clk_core`` cycle late passes the bench (section 8). The own check
+  of section 11 catches it.
 - The DRC deck's windows, in three draws, cover ECO 3's window but for its top left, where
   the control registers lie (section 6).
 - Release 1.5 needed a ``make signoff`` from an empty build folder through ECO 3 and the
   release run of ``wcb_eco3``, which had not run when this record was written. Run
   release-7 ran both later, on a database equal to run eco3-1's byte for byte
   (``runs/release_7.rst``).
+
+11 STATUS[3] source check
+=========================
+
+Run eco3-src-1 (``make eco3-source eco3-source-bad-input`` on ECO 3's patched RTL, made by
+``make eco3-src`` from the patches of run release-7, on 4 threads) printed::
+
+    run registers: 22570 cycles
+    status3 source: 30 changes of the core's copy, 0 mismatches
+    run resets: 11476 cycles
+    status3 source: 28 changes of the core's copy, 0 mismatches
+    CHECK PASS status3_source
+    bad input status3_copy_one_cycle_late: CHECK FAIL status3_source: BENCH FAIL status3 source: at 453.000 ns u_control.core_enable is 1, u_ingress.core_enable is 0
+
+Both took 2 min 44 s, most of it in the two Verilator builds. The check has these limits:
+
+- It samples mid-cycle, so a delay that has caught up by the falling edge of the core
+  clock (a latch open while the clock is high, or a delay under half a cycle) is not seen.
+- It compares the two inputs alone. A fault after the control registers' input, such as
+  the two listed planted faults, is left to the bench, and a delay on the shared copy
+  itself moves both inputs together.
+- Nothing is compared before the first core reset, since the flops start at random
+  values, and a failing run stops at its first difference.
+

@@ -49,6 +49,7 @@ coverage and mutant figures are those of the RTL with ECO 1's and ECO 3's patche
 | coverage | 90% of lines and branches | 100% of lines, 98.75% of branches | release-7 |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 in control | release-7 |
 | planted faults | each fails the bench or its check | 2 of 2 faults of ECO 3's logic fail the bench | release-7 |
+| STATUS[3] source | the copy that gates the west port | equal mid-cycle in the registers and resets runs (58 changes); the copy one `clk_core` cycle late fails | eco3-src-1 |
 | no control output unknown after reset | four-state Icarus run | pass on the patched RTL | release-7 |
 | scan shift through every chain | 16 chains, final netlist | pass, longest chain 554 flops; no spare flop on a chain | release-7 |
 | bench on both netlists | every run, random and all-ones starts | 24 of 24 | release-7 |
@@ -113,7 +114,10 @@ No sign-off item is pending. The following points are open or weak:
   zero-delay simulation `clk_ctl`'s flops take a `clk_core` flop's new value at a shared
   edge, so the read at the bound still sees it. The planted fault
   `tests/cases/faults/status3_copy_one_cycle_late.patch` passes the bench and is kept as a
-  known miss, outside the configuration's faults.
+  known miss, outside the configuration's faults. The own check `make eco3-source`, added
+  after release 1.5 and run on its RTL (run eco3-src-1), compares STATUS[3]'s source with
+  the west port's gate mid-cycle and catches that fault. It does not see a delay that has
+  caught up by the core clock's falling edge.
 - The DRC deck runs on 50 of the die's 247 windows, which the command draws. In three draws
   (runs eco3-so, eco3-drc2 and eco3-drc3, all passing) the windows covered ECO 3's window
   but for its top left, where the control registers lie. The routing check covers the whole
@@ -179,6 +183,7 @@ The main make targets are listed below.
 | `make eco2-table`, `make eco2-picture` | the modules' table of the integration notes, appendix B, and the picture of the modules on the die |
 | `make eco3-edit`, `make eco3-route`, `make eco3-final`, `make eco3-signoff` | ECO 3 from ECO 2's final database in `build/eco3/`: the spare-cell connections of `eco/eco3_patch.tsv`, the route of the changed nets with the list of moved held nets, the final stage, and `signoff run signoff/wcb_eco3.toml` beside the own checks (masks changed included) and hand-off reports (Villarrica-WCB ECO 3; 1 h 02 min from the edit to the GDS on 8 threads, the detailed route 43 min of it, run eco3-1) |
 | `make eco3-paths`, `make eco3-picture` | after ECO 3's sign-off, the slack at the two changed register inputs from its timing facts, and the picture of the change's window |
+| `make eco3-source` | the monitor of STATUS[3]'s source against the west port's gate in the registers and resets runs of ECO 3's patched RTL, and with `eco3-source-bad-input` on the planted copy one `clk_core` cycle late (2 min 44 s for both, run eco3-src-1) |
 | `make eco1-wrap` | the SNOOPS wrap case on the patched RTL and bench, and with `eco1-wrap-bad-input` on a copy with counter bit 31 stuck at 0 |
 | `make model` | the two Murphi protocol models with their fault variants, and the reference model (outside CI, about 7 minutes) |
 | `make ci` | the CI steps above |
