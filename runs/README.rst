@@ -186,9 +186,12 @@ release-7     23db1f3 to  make signoff from an empty build      SIGNOFF PASS wcb
                           signoff --release of wcb_eco2 and     runs of wcb_eco2 and wcb_eco3 print SIGNOFF
                           wcb_eco3                              PASS (30 and 31 passed); every final database
                                                                 equals the earlier runs' byte for byte
-eco3-src-1    7b7fd0b     make eco3-source                      pass: 30 and 28 changes of the core's copy, no
+eco3-src-1    5c19bc5     make eco3-source                      pass: 30 and 28 changes of the core's copy, no
                           eco3-source-bad-input on ECO 3's      difference; the copy one clk_core cycle late
                           patched RTL                           fails at 453 ns
+ci-7          8c7baeb     .ci/run from a clean clone, empty     10 passed in 1,195 s (synthesis 144 s, placement
+                          HOME, with the STATUS[3] source       lane 1,051 s, function lane 767 s, ECO steps
+                          check                                 255 s and 258 s, source check 159 s)
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final

@@ -162,7 +162,7 @@ self-test and its comparison with the kept output of each traffic file, the four
 Icarus run of the RTL and the ECOs' steps (`make ci-eco`, `make ci-eco3`), each of which
 synthesises its patched sources and runs the lock, design and bench checks of
 `signoff/wcb_eco1.toml` or `signoff/wcb_eco3.toml`. CI ends with a line `ci: N passed, N
-failed`. From a clean clone of commit 2b322ea with an empty HOME it passed 9 steps in 1,492 s (run ci-6), beside a flow run on the same machine. The faults check stays in CI because it runs within the time of the
+failed`. After ECO 3's step the same lane runs the STATUS[3] source check and its bad input. From a clean clone of commit 8c7baeb with an empty HOME it passed 10 steps in 1,195 s (run ci-7). The faults check stays in CI because it runs within the time of the
 placement lane, and a change to the RTL or the bench is what can let a planted fault pass
 unseen.
 
