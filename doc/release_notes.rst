@@ -29,7 +29,7 @@ section 13.
 
 Release 1.5 is the commit that records run release-7 (Villarrica-WCB runs, release-7). It is
 ``make signoff`` from a clone whose build folder was empty, cut twice by the end of a
-working session and carried on each time from its kept stages, as the run record describes.
+working day and carried on each time from its kept stages, as the run record describes.
 Each level's final database equals that of the earlier runs byte for byte. Each level's
 sign-off printed its verdict:
 

@@ -13,7 +13,7 @@ ECO 2's and ECO 3's configurations followed on the same databases.
 
 The clone was made from commit 23db1f3 with an empty build folder, and ``make signoff
 HANDOFF_RUN=release-7`` started at 03:14:07 UTC. Synthesis ended at 03:15:52 and the
-floorplan at 03:16:39. The end of the working session then stopped the run during
+floorplan at 03:16:39. The end of the working day then stopped the run during
 placement.
 
 The clone was pulled to commit a8f02d1, whose changes are ECO 2's masks check and its
@@ -25,7 +25,7 @@ and sign-off beside ECO 1's stages. At 07:40:26 a script that stopped side runs 
 machine matched the recipe's shell and the release's ``make signoff-release``, and stopped
 both. ECO 1's stages (``make eco1-final``), already started by that shell, went on alone
 and ended at 09:00:09. ``make eco2-final`` was started at 09:00 as a separate command, and
-the end of the working session stopped it in its detailed route. No sign-off had run.
+the end of the working day stopped it in its detailed route. No sign-off had run.
 
 The clone was pulled to commit 6a206d9, which adds ECO 3, and ``make signoff
 HANDOFF_RUN=release-7`` started a third time at 09:31:21. The stamps, which compare the
@@ -138,7 +138,7 @@ minutes longer than in run release-5 (3 h 28 min), and ECO 1's 9 minutes longer,
 machine ran ECO 3's own trials beside them; the route took 1 h 36 min and the ECO round,
 with its full reroute, 1 h 35 min. That is over 6 hours. The release's detailed route and
 ECO round, and the four sign-offs, whose longest checks are the timing audits of 29 to 36
-minutes, take most of it, so a whole run needs more than one working session on this
+minutes, take most of it, so a whole run needs more than one working day on this
 machine; each cut was carried on from the kept stages, whose stamps compare content.
 
 5 Release 1.5

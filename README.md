@@ -83,7 +83,7 @@ on release 1.3, 1.4 or ECO 3's database.
 
 Release 1.5 is the latest release, signed off in run release-7 (Villarrica-WCB Release
 Notes, section 1): `make signoff` from a clone whose build folder was empty, cut twice by
-the end of a working session and carried on from its kept stages. Every level's final
+the end of a working day and carried on from its kept stages. Every level's final
 database equals that of the earlier runs byte for byte, and each level's sign-off printed:
 
 ```
@@ -125,7 +125,7 @@ No sign-off item is pending. The following points are open or weak:
 - ECO 2's route moved 61 start nets, where the aim was to move none. They are signal nets
   whose M1 or M2 wires ran across or beside a spare cell; no clock net moved.
 - A whole `make signoff` from an empty build folder takes about 9 h 10 min on this
-  machine (run release-7), more than one working session, so run release-7 ran in three
+  machine (run release-7), more than one working day, so run release-7 ran in three
   starts from its kept stages.
 - Setup at SS in `func` is +7.6 ps, against +20.3 ps in release 1.2 and the Vt stage's
   20 ps aim. The worst path is a kept one of ECO 1, whose start cells that ECO may not swap.
