@@ -192,6 +192,11 @@ eco3-src-1    5c19bc5     make eco3-source                      pass: 30 and 28 
 ci-7          8c7baeb     .ci/run from a clean clone, empty     10 passed in 1,195 s (synthesis 144 s, placement
                           HOME, with the STATUS[3] source       lane 1,051 s, function lane 767 s, ECO steps
                           check                                 255 s and 258 s, source check 159 s)
+ci-8          a10d252     .ci/run from a clean clone, empty     10 passed in 1,071 s (synthesis 149 s, placement
+                          HOME, on a disk with 43 GB free,      lane 922 s, function lane 656 s, ECO steps 216 s
+                          its use sampled every 10 s            and 231 s, source check 138 s); disk use rose by
+                                                                5.1 GB at most, 2.0 GB of it the faults check's
+                                                                copies in /var/tmp
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final

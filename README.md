@@ -161,10 +161,19 @@ lock, design, bench, coverage, mutants and faults. The third runs the reference 
 self-test and its comparison with the kept output of each traffic file, the four-state
 Icarus run of the RTL and the ECOs' steps (`make ci-eco`, `make ci-eco3`), each of which
 synthesises its patched sources and runs the lock, design and bench checks of
-`signoff/wcb_eco1.toml` or `signoff/wcb_eco3.toml`. CI ends with a line `ci: N passed, N
-failed`. After ECO 3's step the same lane runs the STATUS[3] source check and its bad input. From a clean clone of commit 8c7baeb with an empty HOME it passed 10 steps in 1,195 s (run ci-7). The faults check stays in CI because it runs within the time of the
-placement lane, and a change to the RTL or the bench is what can let a planted fault pass
-unseen.
+`signoff/wcb_eco1.toml` or `signoff/wcb_eco3.toml`. After ECO 3's step the same lane runs
+the STATUS[3] source check and its bad input. CI ends with a line `ci: N passed, N failed`.
+From a clean clone of commit a10d252 with an empty HOME it passed 10 steps in 1,071 s
+(run ci-8). The faults check stays in CI because it runs within the time of the placement
+lane, and a change to the RTL or the bench is what can let a planted fault pass unseen.
+
+Before any step, `.ci/run` stops with the figure when the checkout's disk, `/var/tmp` or
+`/tmp` has less than 12 GB free (`CI_MIN_FREE_GB` sets the bound). In run ci-8 the disk's
+use rose by at most 5.1 GB: the build folder grew to 3.0 GB, and the faults check's copies
+of the project in `/var/tmp` reached 2.0 GB. A CI run of commit a10d252 on a disk with
+3.2 GB free failed in the faults check, where those copies and the bench's compiles met
+`No space left on device`. With `CI_MIN_FREE_GB=41` and 39 GB free, the guard stopped the
+run as it should.
 
 The main make targets are listed below.
 
