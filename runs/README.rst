@@ -197,6 +197,9 @@ ci-8          a10d252     .ci/run from a clean clone, empty     10 passed in 1,0
                           its use sampled every 10 s            and 231 s, source check 138 s); disk use rose by
                                                                 5.1 GB at most, 2.0 GB of it the faults check's
                                                                 copies in /var/tmp
+ci-9          13145f5     .ci/run from a clean clone, empty     10 passed in 878 s (synthesis 93 s, placement lane
+                          HOME, with the disk guard (43 GB      785 s, function lane 575 s, ECO steps 200 s and
+                          free)                                 185 s, source check 114 s)
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final
