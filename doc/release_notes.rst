@@ -71,6 +71,8 @@ and every own check and hand-off report of the four levels passed. The release r
   zero-delay simulation ``clk_ctl``'s flops take a ``clk_core`` flop's new value at a shared
   edge. The planted fault is kept in ``tests/cases/faults`` as the bench's known miss.
 - The DRC deck's windows, in three draws, covered ECO 3's window but for its top left.
+  Six later draws on the same database (runs eco3-drc4 to eco3-drc9, after the release)
+  covered it, and each passed.
 - The open points of release 1.4 (section 2.4) stand: 61 start nets moved by ECO 2's
   route, setup at SS +7.6 ps, hold at FF +5.2 ps against the Vt stage's 6 ps aim, one
   surviving mutant, and figures on the SRAM's typical-only view that are estimates.

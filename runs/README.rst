@@ -200,6 +200,15 @@ ci-8          a10d252     .ci/run from a clean clone, empty     10 passed in 1,0
 ci-9          13145f5     .ci/run from a clean clone, empty     10 passed in 878 s (synthesis 93 s, placement lane
                           HOME, with the disk guard (43 GB      785 s, function lane 575 s, ECO steps 200 s and
                           free)                                 185 s, source check 114 s)
+eco3-drc4     6a206d9     signoff run signoff/wcb_eco3.toml     pass, 3 of 3 items (782 to 836 s each on 2
+                          --only drc --seed 4 -j 2 on ECO 3's   threads, six runs side by side); seed 5's
+                          database of run release-7             windows cover the top left of ECO 3's window, so
+                                                                the nine draws have covered all of it
+eco3-drc5     6a206d9     the same with --seed 5
+eco3-drc6     6a206d9     the same with --seed 6
+eco3-drc7     6a206d9     the same with --seed 7
+eco3-drc8     6a206d9     the same with --seed 8
+eco3-drc9     6a206d9     the same with --seed 9
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final

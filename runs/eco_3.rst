@@ -26,6 +26,9 @@ eco3-chk   eco3-1's database                 ``make eco3-checks`` again, after t
                                              mended
 eco3-drc2  eco3-1's database                 ``signoff run signoff/wcb_eco3.toml --only drc --seed 2``, and
 eco3-drc3                                    the same with ``--seed 3``, other draws of the deck's windows
+eco3-drc4  run release-7's ECO 3 database,   the same with ``--seed 4`` and ``-j 2``, after release 1.5,
+           equal to eco3-1's                 beside runs eco3-drc5 to eco3-drc9, which ran ``--seed 5`` to
+                                             ``--seed 9`` in the same way
 =========  ================================  ===============================================================
 
 Run release-6's ECO 2 database is the one signed off as release 1.4 (Villarrica-WCB runs,
@@ -234,6 +237,31 @@ window's lower part (9.1 to 25.3 um by 165.5 to 176.9 um) and its right-hand top
 registers lie, was in none of the three draws. The routing check, which passed, covers the
 whole die.
 
+After release 1.5, six more draws ran on run release-7's ECO 3 database, whose ``.odb``
+equals run eco3-1's byte for byte (runs eco3-drc4 to eco3-drc9, ``--seed 4`` to ``--seed 9``,
+each on 2 threads, 782 to 836 s). Each printed ``PASS  drc  3 of 3 items passed``. The
+windows over ECO 3's window (9 to 39.3 um by 165.5 to 184 um) are given below as
+``eco/scripts/drc_windows.py DRC_FOLDER 9 165.5 39.3 184`` printed them. The script reads a
+window's extent from its cell layers, since a window's GDS keeps the wires that cross it
+whole.
+
+=====  ======================================================================
+seed   windows over ECO 3's window (x by y, um)
+=====  ======================================================================
+4      17.6-30.8 by 175.2-183.6; 36.8-49.6 by 175.2-183.6; 17.4-25.3 by 155.8-166.9
+5      17.6-30.8 by 175.2-183.6; 7.9-25.3 by 175.2-183.6; 7.7-25.3 by 155.8-166.9
+6      27.2-40.6 by 175.2-183.6; 17.7-29.7 by 165.5-176.9; 7.7-25.3 by 155.8-166.9
+7      17.7-29.7 by 165.5-176.9; 2.2-11.4 by 175.2-183.6; 7.7-25.3 by 165.5-176.9;
+       7.7-25.3 by 155.8-166.9
+8      17.6-30.8 by 175.2-183.6; 2.2-11.4 by 175.2-183.6
+9      7.7-25.3 by 155.8-166.9; 2.2-11.6 by 165.5-176.9
+=====  ======================================================================
+
+Seed 5's two top windows together span 7.9 to 30.8 um by 175.2 to 183.6 um, the core's top
+edge, and so take in the top left that the first three draws missed. With runs eco3-so and
+eco3-drc2 to eco3-drc9, the deck has now run on the whole of ECO 3's window, every draw
+passing.
+
 7 Timing before and after
 =========================
 
@@ -331,8 +359,9 @@ and the four sign-offs take most of it.
 - The router moved 5 held nets beside the new wires.
 - A copy of ENABLE one ``clk_core`` cycle late passes the bench (section 8). The own check
   of section 11 catches it.
-- The DRC deck's windows, in three draws, cover ECO 3's window but for its top left, where
-  the control registers lie (section 6).
+- The DRC deck's windows, in three draws, covered ECO 3's window but for its top left, where
+  the control registers lie. Six later draws on the same database (runs eco3-drc4 to
+  eco3-drc9, section 6) covered the top left and passed.
 - Release 1.5 needed a ``make signoff`` from an empty build folder through ECO 3 and the
   release run of ``wcb_eco3``, which had not run when this record was written. Run
   release-7 ran both later, on a database equal to run eco3-1's byte for byte

@@ -118,10 +118,11 @@ No sign-off item is pending. The following points are open or weak:
   after release 1.5 and run on its RTL (run eco3-src-1), compares STATUS[3]'s source with
   the west port's gate mid-cycle and catches that fault. It does not see a delay that has
   caught up by the core clock's falling edge.
-- The DRC deck runs on 50 of the die's 247 windows, which the command draws. In three draws
-  (runs eco3-so, eco3-drc2 and eco3-drc3, all passing) the windows covered ECO 3's window
-  but for its top left, where the control registers lie. The routing check covers the whole
-  die.
+- The DRC deck runs on 50 of the die's 247 windows, which the command draws, so each
+  sign-off run checks a fifth of the die. Nine draws on ECO 3's database (runs eco3-so and
+  eco3-drc2 to eco3-drc9, all passing) together covered the whole of ECO 3's window; the
+  first three had missed its top left, where the control registers lie. The routing check
+  covers the whole die.
 - ECO 2's route moved 61 start nets, where the aim was to move none. They are signal nets
   whose M1 or M2 wires ran across or beside a spare cell; no clock net moved.
 - A whole `make signoff` from an empty build folder takes about 9 h 10 min on this
