@@ -209,6 +209,9 @@ eco3-drc6     6a206d9     the same with --seed 6
 eco3-drc7     6a206d9     the same with --seed 7
 eco3-drc8     6a206d9     the same with --seed 8
 eco3-drc9     6a206d9     the same with --seed 9
+ci-10         276fe10     .ci/run from a clean clone, empty     10 passed in 873 s (synthesis 94 s, placement lane
+                          HOME, after the DRC draws' records    779 s, function lane 529 s, ECO steps 166 s and
+                                                                164 s, source check 117 s)
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final

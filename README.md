@@ -164,8 +164,8 @@ Icarus run of the RTL and the ECOs' steps (`make ci-eco`, `make ci-eco3`), each 
 synthesises its patched sources and runs the lock, design and bench checks of
 `signoff/wcb_eco1.toml` or `signoff/wcb_eco3.toml`. After ECO 3's step the same lane runs
 the STATUS[3] source check and its bad input. CI ends with a line `ci: N passed, N failed`.
-From a clean clone of commit 13145f5 with an empty HOME it passed 10 steps in 878 s
-(run ci-9). The faults check stays in CI because it runs within the time of the placement
+From a clean clone of commit 276fe10 with an empty HOME it passed 10 steps in 873 s
+(run ci-10). The faults check stays in CI because it runs within the time of the placement
 lane, and a change to the RTL or the bench is what can let a planted fault pass unseen.
 
 Before any step, `.ci/run` stops with the figure when the checkout's disk, `/var/tmp` or
