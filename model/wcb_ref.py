@@ -174,7 +174,7 @@ class Simulation:
         self.counters = dict.fromkeys(
             ("accepted_beats", "accepted_lines", "retired_lines", "request_rdown",
              "request_itomwr", "request_dirtyevict", "snoop_hits", "snoop_forwards",
-             "replays"), 0)
+             "replays", "snoops"), 0)
         self.release_order = {}
         self.pending_beats = list(traffic.beats)
         self.head = None
@@ -475,6 +475,7 @@ class Simulation:
                 continue
             self.snoop_wait.add(snoop.address)
             self.snoop_port.append((snoop.address, cycle))
+            self.counters["snoops"] += 1
 
     def idle(self):
         return not (self.entries or self.pending_beats or self.head or self.snoop_port or
@@ -511,6 +512,7 @@ COUNTER_NAMES = (
     ("snoop_hits", "SNOOP_HITS"),
     ("snoop_forwards", "SNOOP_FORWARDS"),
     ("replays", "REPLAYS"),
+    ("snoops", "SNOOPS"),
 )
 
 
@@ -542,6 +544,9 @@ def report(path):
         for address, line in image.items():
             if simulation.memory.get(address) != line:
                 failures.append(f"line {address:#09x}: simulated memory differs from the beats")
+    for simulation, _ in runs:
+        if simulation.counters["snoop_hits"] > simulation.counters["snoops"]:
+            failures.append("SNOOP_HITS above SNOOPS")
     order_varies = any(simulation.release_order != runs[0][0].release_order for simulation, _ in runs)
 
     print(f"traffic {path}")
@@ -625,6 +630,20 @@ def self_test(vectors):
             classes = max(window_counts(sets, bits, s, chosen) for s in window_starts(sets, bits))
             if full != classes:
                 failures.append(f"window classes miss the worst window at 2^{bits}, {sets} sets")
+
+    # one snoop that hits and one that misses
+    traffic = Traffic(round_trip=20)
+    traffic.beats.append(Beat(0, 0, 0x400, 0xFF00, 0x30))
+    traffic.snoops.append(Snoop(0x400, anchor="go", anchor_address=0x400))
+    traffic.snoops.append(Snoop(0x840, edge=3))
+    for request_delay in (0, 1):
+        for snoop_delay in (0, 1):
+            simulation = Simulation(traffic, request_delay, snoop_delay)
+            simulation.run()
+            counts = (simulation.counters["snoops"], simulation.counters["snoop_hits"])
+            if counts != (2, 1):
+                failures.append(f"snoops and hits {counts} for one hit and one miss, "
+                                f"delays {request_delay} and {snoop_delay}")
 
     # 16 streams at every power-of-two spacing
     print("spacing  16 sets, 8-line windows  8 sets, 4-line windows")

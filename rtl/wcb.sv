@@ -196,6 +196,7 @@ module wcb
   logic                                                 forward_bank;
   logic [ENTRY_BITS-1:0]                                forward_entry;
   logic [UQID_BITS-1:0]                                 forward_uqid;
+  logic                                                 snoop_sampled_event;
   logic                                                 snoop_hit_event;
   logic                                                 snoop_forward_event;
   logic                                                 replay_event;
@@ -224,6 +225,7 @@ module wcb
   logic [31:0]                                          shadow_snoop_hits;
   logic [31:0]                                          shadow_snoop_forwards;
   logic [31:0]                                          shadow_replays;
+  logic [31:0]                                          shadow_snoops;
   logic                                                 error_valid;
   logic [3:0]                                           error_code;
   logic [CQID_BITS-1:0]                                 error_cqid;
@@ -550,6 +552,7 @@ module wcb
     .forward_bank          (forward_bank),
     .forward_entry         (forward_entry),
     .forward_uqid          (forward_uqid),
+    .snoop_sampled         (snoop_sampled_event),
     .snoop_hit             (snoop_hit_event),
     .snoop_forward         (snoop_forward_event),
     .snoop_replay          (replay_event),
@@ -619,6 +622,7 @@ module wcb
     .snoop_hit                 (snoop_hit_event),
     .snoop_forward             (snoop_forward_event),
     .replay                    (replay_event),
+    .snoop_sampled             (snoop_sampled_event),
     .error_valid_in            (error_valid_in),
     .error_code_in             (error_code_in),
     .error_cqid_in             (error_cqid_in),
@@ -637,6 +641,7 @@ module wcb
     .shadow_snoop_hits         (shadow_snoop_hits),
     .shadow_snoop_forwards     (shadow_snoop_forwards),
     .shadow_replays            (shadow_replays),
+    .shadow_snoops             (shadow_snoops),
     .error_valid               (error_valid),
     .error_code                (error_code),
     .error_cqid                (error_cqid),
@@ -678,11 +683,13 @@ module wcb
     .shadow_snoop_hits         (shadow_snoop_hits),
     .shadow_snoop_forwards     (shadow_snoop_forwards),
     .shadow_replays            (shadow_replays),
+    .shadow_snoops             (shadow_snoops),
     .error_valid               (error_valid),
     .error_code                (error_code),
     .error_cqid                (error_cqid),
     .lines_idle                (lines_idle),
     .core_out_of_reset         (core_reset_n),
+    .core_enable               (core_enable),
     .ctl_enable                (ctl_enable),
     .ctl_snapshot              (ctl_snapshot),
     .ctl_error_clear           (ctl_error_clear)

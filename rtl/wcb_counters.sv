@@ -14,6 +14,7 @@ module wcb_counters (
   input  logic        snoop_hit,
   input  logic        snoop_forward,
   input  logic        replay,
+  input  logic        snoop_sampled,
   input  logic        error_valid_in,
   input  logic [3:0]  error_code_in,
   input  logic [6:0]  error_cqid_in,
@@ -32,6 +33,7 @@ module wcb_counters (
   output logic [31:0] shadow_snoop_hits,
   output logic [31:0] shadow_snoop_forwards,
   output logic [31:0] shadow_replays,
+  output logic [31:0] shadow_snoops,
   output logic        error_valid,
   output logic [3:0]  error_code,
   output logic [6:0]  error_cqid,
@@ -55,6 +57,8 @@ module wcb_counters (
   logic [31:0]               shadow [EVENT_COUNTERS];
   logic [31:0]               lines_in_flight;
   logic [31:0]               shadow_in_flight;
+  logic [31:0]               snoop_count;
+  logic [31:0]               snoop_shadow;
   logic                      error_pending;
   logic [3:0]                error_code_pending;
   logic [6:0]                error_cqid_pending;
@@ -121,6 +125,19 @@ module wcb_counters (
   end
 
   // ----------------------------------------------------------------------------
+  // Snoop counter
+  // ----------------------------------------------------------------------------
+  // Kept out of the event array, so that the array's registers keep their names
+  // in the netlist. The snoop responder's port register gives the pulse.
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      snoop_count <= '0;
+    end else if (snoop_sampled) begin
+      snoop_count <= snoop_count + 32'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Requests from the control domain
   // ----------------------------------------------------------------------------
   // SNAPSHOT and the error clear are one clk_ctl cycle long, two clk_core
@@ -169,11 +186,13 @@ module wcb_counters (
         shadow[i] <= '0;
       end
       shadow_in_flight <= '0;
+      snoop_shadow <= '0;
     end else if (snapshot_load) begin
       for (int i = 0; i < EVENT_COUNTERS; i++) begin
         shadow[i] <= count[i];
       end
       shadow_in_flight <= lines_in_flight;
+      snoop_shadow <= snoop_count;
     end
   end
 
@@ -187,6 +206,7 @@ module wcb_counters (
   assign shadow_snoop_hits = shadow[SNOOP_HITS];
   assign shadow_snoop_forwards = shadow[SNOOP_FORWARDS];
   assign shadow_replays = shadow[REPLAYS];
+  assign shadow_snoops = snoop_shadow;
 
   // ----------------------------------------------------------------------------
   // First error
@@ -237,6 +257,8 @@ module wcb_counters (
   reset_error_clear: assert property (@(posedge core_reset_n) $time == 0 || error_clear == 1'b0);
   reset_core_enable: assert property (@(posedge core_reset_n) $time == 0 || core_enable == 1'b1);
   reset_shadow_in_flight: assert property (@(posedge core_reset_n) $time == 0 || shadow_in_flight == '0);
+  reset_snoop_count: assert property (@(posedge core_reset_n) $time == 0 || snoop_count == '0);
+  reset_snoop_shadow: assert property (@(posedge core_reset_n) $time == 0 || snoop_shadow == '0);
   reset_error_valid: assert property (@(posedge core_reset_n) $time == 0 || error_valid == 1'b0);
   reset_error_code: assert property (@(posedge core_reset_n) $time == 0 || error_code == '0);
   reset_error_cqid: assert property (@(posedge core_reset_n) $time == 0 || error_cqid == '0);

@@ -55,6 +55,7 @@ module wcb_snoop_responder
   output logic [UQID_BITS-1:0]                forward_uqid,
 
   // Events
+  output logic                                snoop_sampled,
   output logic                                snoop_hit,
   output logic                                snoop_forward,
   output logic                                snoop_replay,
@@ -65,6 +66,9 @@ module wcb_snoop_responder
   localparam int DEPTH = 4;
 
   // Port registers
+  // The valid register also feeds the snoop counter, and keep holds its name
+  // in the netlist against the top-level net that carries it there.
+  (* keep *)
   logic                              port_valid;
   logic [ADDRESS_BITS-1:0]           port_address;
   logic [UQID_BITS-1:0]              port_uqid;
@@ -117,6 +121,8 @@ module wcb_snoop_responder
     port_address <= h2d_snp_address;
     port_uqid    <= h2d_snp_uqid;
   end
+
+  assign snoop_sampled = port_valid;
 
   // ----------------------------------------------------------------------------
   // Queue

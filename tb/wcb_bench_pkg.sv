@@ -70,8 +70,12 @@ package wcb_bench_pkg;
   localparam bit [11:0] REG_SNOOP_HITS      = 12'h03C;
   localparam bit [11:0] REG_SNOOP_FORWARDS  = 12'h040;
   localparam bit [11:0] REG_REPLAYS         = 12'h044;
+  localparam bit [11:0] REG_SNOOPS          = 12'h048;
 
-  localparam bit [31:0] ID_VALUE            = 32'h5743_4201;
+  // counters and their shadows, ACCEPTED_BEATS to SNOOPS
+  localparam int        COUNTER_REGISTERS   = 11;
+
+  localparam bit [31:0] ID_VALUE            = 32'h5743_4203;
 
   // ==========================================================================
   // Transfers

@@ -178,6 +178,13 @@ module wcb_tb;
   longint  replay_low, replay_high;
   int      error_expected;
 
+  // sampling edges of the snoops sent since a step last cleared them
+  longint  snoop_edges [$];
+
+  // snoops sampled one edge after another
+  longint  snoops_back_to_back = 0;
+  longint  last_snoop_edge     = -2;
+
   // latency maxima
   int      latency_ingress  = 0;
   int      latency_response = 0;
@@ -211,7 +218,20 @@ module wcb_tb;
   bit        axi_aborted    = 0;
   int        axi_start_edge = 0;
   int        axi_accept_edge = 0;
+  longint    axi_accept_core_edge = 0;
+  int        axi_response_edge = 0;
   bit        axi_hold_rready = 0;
+
+  // probe read beside a write
+  int        probe_state       = 0;
+  bit [11:0] probe_address     = 0;
+  bit [31:0] probe_rdata       = 0;
+  bit        probe_aborted     = 0;
+  int        probe_start_edge  = 0;
+  int        probe_accept_edge = 0;
+
+  // ENABLE as last written
+  bit        enable_written    = 1;
 
   // ==========================================================================
   // Helpers
@@ -892,6 +912,9 @@ module wcb_tb;
       line.snoops_open++;
       if (snoop.write_intent) line.writes_open++;
       count_snoops++;
+      snoop_edges.push_back(n);
+      if (n == last_snoop_edge + 1) snoops_back_to_back++;
+      last_snoop_edge = n;
       h2d_snp_valid   = 1;
       h2d_snp_opcode  = (snoop_opcode_mode == 0) ? 2'(rand_range(0, 3)) : 2'd0;
       h2d_snp_address = m.address;
@@ -1039,8 +1062,8 @@ module wcb_tb;
     ctl_awaddr  = (request && axi_is_write) ? axi_address : '0;
     ctl_wdata   = (request && axi_is_write) ? axi_wdata : '0;
     ctl_wstrb   = (request && axi_is_write) ? 4'hf : 4'h0;
-    ctl_arvalid = request && !axi_is_write;
-    ctl_araddr  = (request && !axi_is_write) ? axi_address : '0;
+    ctl_arvalid = (request && !axi_is_write) || probe_state == 1;
+    ctl_araddr  = (request && !axi_is_write) ? axi_address : (probe_state == 1) ? probe_address : '0;
     ctl_bready  = 1;
     ctl_rready  = !axi_hold_rready;
   endfunction
@@ -1054,7 +1077,7 @@ module wcb_tb;
     ctl_edges_since_release++;
 
     if (s_bvalid && !(axi_state == 2 && axi_is_write)) fail("ctl_bvalid without an open write");
-    if (s_rvalid && !(axi_state == 2 && !axi_is_write)) fail("ctl_rvalid without an open read");
+    if (s_rvalid && !(axi_state == 2 && !axi_is_write) && probe_state != 2) fail("ctl_rvalid without an open read");
 
     if (axi_state == 1) begin
       if (axi_is_write) begin
@@ -1082,6 +1105,7 @@ module wcb_tb;
                          ctl_edges_since_release - axi_start_edge));
         axi_state = 2;
         axi_accept_edge = ctl_edges_since_release;
+        axi_accept_core_edge = edge_count;
       end else if ((axi_start_edge == 0 && ctl_edges_since_release >= 5) ||
                    (axi_start_edge > 0 && ctl_edges_since_release - axi_start_edge >= 4)) begin
         fail($sformatf("AXI4-Lite request to %h not accepted in time", axi_address));
@@ -1092,6 +1116,8 @@ module wcb_tb;
     end else if (axi_state == 2) begin
       if (axi_is_write && s_bvalid) begin
         if (s_bresp != 0) fail("write response is not OKAY");
+        axi_response_edge = ctl_edges_since_release;
+        if (axi_address[11:2] == REG_ENABLE[11:2]) enable_written = axi_wdata[0];
         axi_state = 0;
         axi_done  = 1;
       end else if (!axi_is_write && s_rvalid && s_rready) begin
@@ -1104,6 +1130,30 @@ module wcb_tb;
         axi_state   = 0;
         axi_done    = 1;
         axi_aborted = 1;
+      end
+    end
+    probe_edge();
+  endfunction
+
+  function automatic void probe_edge();
+    if (probe_state == 1) begin
+      if (s_arready) begin
+        probe_state       = 2;
+        probe_accept_edge = ctl_edges_since_release;
+      end else if (ctl_edges_since_release - probe_start_edge >= 4) begin
+        fail($sformatf("probe read of %h not accepted in time", probe_address));
+        probe_state   = 0;
+        probe_aborted = 1;
+      end
+    end else if (probe_state == 2) begin
+      if (s_rvalid && s_rready) begin
+        if (s_rresp != 0) fail("read response is not OKAY");
+        probe_rdata = s_rdata;
+        probe_state = 0;
+      end else if (ctl_edges_since_release - probe_accept_edge >= 4) begin
+        fail($sformatf("probe read of %h got no response within 4 clk_ctl cycles", probe_address));
+        probe_state   = 0;
+        probe_aborted = 1;
       end
     end
   endfunction
@@ -1295,6 +1345,7 @@ module wcb_tb;
       if (!s_rst_core_n) ctl_reset_overlap = 1;
       if (checks_enabled) ctl_reset_counted = 1;
       ctl_edges_since_release = 0;
+      enable_written = 1;
     end
     if (s_clk_ctl === 1'b0 && clk_ctl_out === 1'b1) axi_edge();
     if (!rst_ctl_n && previous_rst_ctl_n && axi_state != 0) begin
@@ -1401,6 +1452,15 @@ module wcb_tb;
     axi_done       = 0;
     axi_aborted    = 0;
     axi_start_edge = rst_ctl_n ? ctl_edges_since_release : 0;
+    axi_drive();
+  endfunction
+
+  // read channel beside a write
+  function automatic void probe_start(bit [11:0] address);
+    probe_state      = 1;
+    probe_address    = address;
+    probe_aborted    = 0;
+    probe_start_edge = ctl_edges_since_release;
     axi_drive();
   endfunction
 
@@ -1553,12 +1613,30 @@ module wcb_tb;
       fail($sformatf("CONFIG reads %h", value));
   endtask
 
+  // SNOOP_HITS and SNOOPS of the snapshot just taken, SNOOPS between low and high
+  task automatic check_snoop_counts(string what, longint low, longint high);
+    bit [31:0] hits;
+    bit [31:0] snoops;
+    axi_read(REG_SNOOP_HITS, hits);
+    axi_read(REG_SNOOPS, snoops);
+    if (hits > snoops) fail($sformatf("%s: SNOOP_HITS %0d above SNOOPS %0d", what, hits, snoops));
+    if (low == high && snoops != 32'(low))
+      fail($sformatf("%s: SNOOPS %0d, the host sent %0d", what, snoops, low));
+    else if (snoops < 32'(low) || snoops > 32'(high))
+      fail($sformatf("%s: SNOOPS %0d outside %0d to %0d", what, snoops, low, high));
+  endtask
+
+  // STATUS of a quiet block
+  function automatic bit [31:0] quiet_status(bit enable);
+    return {28'h0, enable, error_expected != 0, 2'b11};
+  endfunction
+
   // counters against the host's own counts, on a quiet block
   task automatic check_counters(string what);
     bit [31:0] value [16];
     longint    expected_lines;
     axi_write(REG_SNAPSHOT, 32'h1);
-    for (int i = 0; i < 10; i++) axi_read(12'(REG_ACCEPTED_BEATS + 4 * i), value[i]);
+    for (int i = 0; i < COUNTER_REGISTERS; i++) axi_read(12'(REG_ACCEPTED_BEATS + 4 * i), value[i]);
     expected_lines = count_lines_written;
     if (value[0] != 32'(count_beats))
       fail($sformatf("%s: ACCEPTED_BEATS %0d, the west port accepted %0d", what, value[0], count_beats));
@@ -1576,16 +1654,18 @@ module wcb_tb;
     if (value[8] != 32'(count_forward)) fail($sformatf("%s: SNOOP_FORWARDS %0d, the host saw %0d", what, value[8], count_forward));
     if (value[9] < 32'(replay_low) || value[9] > 32'(replay_high))
       fail($sformatf("%s: REPLAYS %0d outside %0d to %0d", what, value[9], replay_low, replay_high));
-    axi_read(REG_STATUS, value[10]);
-    if (value[10] !== {29'h0, error_expected != 0, 2'b11})
-      fail($sformatf("%s: STATUS reads %h", what, value[10]));
-    axi_read(REG_ERROR, value[11]);
-    if (error_expected == 0 && value[11] != 0) fail($sformatf("%s: ERROR reads %h", what, value[11]));
+    if (value[10] != 32'(count_snoops)) fail($sformatf("%s: SNOOPS %0d, the host sent %0d", what, value[10], count_snoops));
+    if (value[7] > value[10]) fail($sformatf("%s: SNOOP_HITS %0d above SNOOPS %0d", what, value[7], value[10]));
+    axi_read(REG_STATUS, value[11]);
+    if (value[11] !== quiet_status(enable_written))
+      fail($sformatf("%s: STATUS reads %h", what, value[11]));
+    axi_read(REG_ERROR, value[12]);
+    if (error_expected == 0 && value[12] != 0) fail($sformatf("%s: ERROR reads %h", what, value[12]));
     for (int c = 0; c < 3; c++)
       if (host_credit[c] != depth_of(c))
         fail($sformatf("%s: host holds %0d credits of h2d channel %0d, expected %0d", what, host_credit[c], c, depth_of(c)));
-    $display("counters %s: beats %0d lines %0d RdOwn %0d ItoMWr %0d DirtyEvict %0d hits %0d forwards %0d replays %0d",
-             what, value[0], value[1], value[4], value[5], value[6], value[7], value[8], value[9]);
+    $display("counters %s: beats %0d lines %0d RdOwn %0d ItoMWr %0d DirtyEvict %0d hits %0d forwards %0d replays %0d snoops %0d",
+             what, value[0], value[1], value[4], value[5], value[6], value[7], value[8], value[9], value[10]);
   endtask
 
   task automatic drain_and_check(string what, int timeout = 4000);
@@ -1599,8 +1679,14 @@ module wcb_tb;
   task automatic check_conservation(string what);
     bit [31:0] accepted, retired, in_flight, beats;
     longint    beats_before;
-    beats_before = count_beats;
+    longint    snoops_before;
+    beats_before  = count_beats;
+
+    // A snoop driven for the next edge is already in the host's count, so it is left
+    // out of the lower bound.
+    snoops_before = count_snoops - h2d_snp_valid;
     axi_write(REG_SNAPSHOT, 32'h1);
+    check_snoop_counts(what, snoops_before, count_snoops);
     axi_read(REG_ACCEPTED_BEATS, beats);
     axi_read(REG_ACCEPTED_LINES, accepted);
     axi_read(REG_RETIRED_LINES, retired);
@@ -2082,6 +2168,7 @@ module wcb_tb;
     bit [31:0] accepted;
     bit [31:0] retired;
     axi_write(REG_SNAPSHOT, 32'h1);
+    check_snoop_counts(what, count_snoops, count_snoops);
     axi_read(REG_ACCEPTED_LINES, accepted);
     axi_read(REG_RETIRED_LINES, retired);
     if (accepted != 32'(count_lines_written) || retired != 32'(count_lines_written))
@@ -2396,13 +2483,220 @@ module wcb_tb;
     if (value[2] != 0) fail($sformatf("%s: STATUS[2] set after the clear", what));
   endtask
 
+  // Narrows first to last, the edges at which a snapshot that holds counted of the events
+  // sampled at the given edges may have been copied.
+  function automatic void copy_edges(longint edges [$], longint counted, inout longint first, inout longint last);
+    edges.sort();
+    if (counted < 0 || counted > edges.size()) begin
+      first = 1;
+      last  = 0;
+      return;
+    end
+    if (counted > 0 && edges[counted - 1] > first) first = edges[counted - 1];
+    if (counted < edges.size() && edges[counted] - 1 < last) last = edges[counted] - 1;
+  endfunction
+
+  // Two beats and two snoops that miss are sampled at the same two consecutive edges,
+  // 2 to 11 edges after the SNAPSHOT write starts at a fixed clk_ctl phase. ACCEPTED_BEATS
+  // and SNOOPS both count one edge after the sampling edge and load their shadows at one
+  // edge, so the two counts of each snapshot must fit one copy edge.
+  task automatic snapshot_edge_sweep();
+    longint    beat_edges [$];
+    longint    first, last, start;
+    longint    beats_before, snoops_before, beats_counted, snoops_counted;
+    bit [31:0] hits_quiet, hits, beats, snoops;
+    int        serial [2];
+    int        sides [3];
+    axi_write(REG_SNAPSHOT, 32'h1);
+    axi_read(REG_SNOOP_HITS, hits_quiet);
+    foreach (sides[i]) sides[i] = 0;
+    for (int offset = 2; offset < 12; offset++) begin
+      wait_quiet(600, "snapshot edges");
+      cycles(8);
+      beats_before  = count_beats;
+      snoops_before = count_snoops;
+      snoop_edges.delete();
+
+      // the pairs, then the SNAPSHOT write
+      wait_phase(0);
+      start = edge_count;
+      for (int j = 0; j < 2; j++) begin
+        send_beat(next_case_address(), partial_mask(), 4'(j), start + offset + j);
+        serial[j] = beat_serial;
+        send_snoop(30'h0c00_0000 + 30'(2 * offset + j), 0, start + offset + j);
+      end
+      axi_write(REG_SNAPSHOT, 32'h1);
+      wait_quiet(600, "snapshot edges");
+      axi_read(REG_ACCEPTED_BEATS, beats);
+      axi_read(REG_SNOOPS, snoops);
+      axi_read(REG_SNOOP_HITS, hits);
+      beats_counted  = longint'(beats) - beats_before;
+      snoops_counted = longint'(snoops) - snoops_before;
+
+      // one copy edge for both counts
+      beat_edges.delete();
+      foreach (serial[j]) beat_edges.push_back(accepted_at[serial[j]]);
+      first = 0;
+      last  = edge_count;
+      copy_edges(beat_edges, beats_counted, first, last);
+      copy_edges(snoop_edges, snoops_counted, first, last);
+      if (first > last || snoop_edges.size() != 2)
+        fail($sformatf("snapshot at offset %0d: %0d of the beats at edges %0d and %0d, %0d of %0d snoops from edge %0d",
+                       offset, beats_counted, beat_edges[0], beat_edges[1], snoops_counted, snoop_edges.size(),
+                       (snoop_edges.size() > 0) ? snoop_edges[0] : -1));
+      else if (beats_counted >= 0 && beats_counted <= 2) sides[beats_counted]++;
+      if (hits > snoops) fail($sformatf("snapshot at offset %0d: SNOOP_HITS %0d above SNOOPS %0d", offset, hits, snoops));
+      if (hits != hits_quiet)
+        fail($sformatf("snapshot at offset %0d: SNOOP_HITS %0d after snoops that miss, %0d before", offset, hits, hits_quiet));
+    end
+    $display("snapshot edges: the pairs fell %0d, %0d and %0d times before, across and after the copy",
+             sides[2], sides[1], sides[0]);
+    if (sides[0] == 0 || sides[1] == 0 || sides[2] == 0) fail("snapshot edges: the pairs did not fall on every side of the copy");
+  endtask
+
+  // Sends snoops that miss, back to back, until the host has sent total since the last
+  // core reset, and answers them all.
+  task automatic snoop_misses_to(longint total, string what);
+    longint start;
+    start = edge_count;
+    while (count_snoops + queued(CHANNEL_SNP) < total) begin
+      while (queued(CHANNEL_SNP) < 4 && count_snoops + queued(CHANNEL_SNP) < total)
+        send_snoop(30'h0d00_0000 + 30'((count_snoops + queued(CHANNEL_SNP)) % 64), 0);
+      @(ticked);
+      if (edge_count - start > 4 * total) begin
+        fail($sformatf("%s: %0d snoops sent of %0d", what, count_snoops, total));
+        return;
+      end
+    end
+    wait_snoops();
+  endtask
+
+  // SNOOPS one below and at each carry into bits 10 to 14, from snoops that miss. No other
+  // step counts 1,024 snoops, so these bits are set nowhere else.
+  task automatic snoop_carries();
+    bit [31:0] hits_quiet, hits;
+    longint    start;
+    wait_quiet(600, "snoop carries");
+    axi_write(REG_SNAPSHOT, 32'h1);
+    axi_read(REG_SNOOP_HITS, hits_quiet);
+    start = edge_count;
+    for (int position = 10; position <= 14; position++) begin
+      for (int below = 1; below >= 0; below--) begin
+        longint total;
+        string  what;
+        total = (longint'(1) << position) - below;
+        what  = $sformatf("snoop carries at %0d", total);
+        snoop_misses_to(total, what);
+        axi_write(REG_SNAPSHOT, 32'h1);
+        check_snoop_counts(what, count_snoops, count_snoops);
+        axi_read(REG_SNOOP_HITS, hits);
+        if (hits != hits_quiet) fail($sformatf("%s: SNOOP_HITS %0d after snoops that miss, %0d before", what, hits, hits_quiet));
+      end
+    end
+    $display("snoop carries: SNOOPS %0d after %0d cycles, %0d snoops back to back", count_snoops, edge_count - start,
+             snoops_back_to_back);
+  endtask
+
+  // The STATUS read is raised beside the ENABLE write and may overtake it. Its acceptance
+  // edge counts from the edge that first sampled ctl_bvalid, and only edge 0 on is judged.
+  task automatic enable_probe(bit value, int launch, output int accepted);
+    int start;
+    while (axi_state != 0 || probe_state != 0) @(ticked);
+    axi_start(1, REG_ENABLE, {31'h0, value});
+    start = ctl_edges_since_release;
+    while (ctl_edges_since_release < start + launch) @(ticked);
+    probe_start(REG_STATUS);
+    while (!axi_done || probe_state != 0) @(ticked);
+    accepted = probe_accept_edge - axi_response_edge;
+    if (axi_aborted || probe_aborted)
+      fail($sformatf("ENABLE written %0d with a STATUS read after %0d clk_ctl edges: transfer aborted", value, launch));
+    else if (probe_rdata[31:4] != 0 || (accepted >= 0 && probe_rdata[3] != value))
+      fail($sformatf("STATUS reads %h, accepted at clk_ctl edge %0d after the write response of ENABLE = %0d",
+                     probe_rdata, accepted, value));
+  endtask
+
+  // Some read of each value must land at edge 0, the earliest edge the bound covers.
+  task automatic enable_status_bound();
+    int accepted;
+    int at_edge_zero [2];
+    int lowest;
+    int highest;
+    at_edge_zero = '{0, 0};
+    lowest       = 99;
+    highest      = -99;
+    for (int launch = 0; launch < 8; launch++) begin
+      for (int value = 0; value < 2; value++) begin
+        enable_probe(value[0], launch, accepted);
+        if (accepted == 0) at_edge_zero[value]++;
+        if (accepted < lowest) lowest = accepted;
+        if (accepted > highest) highest = accepted;
+      end
+    end
+    for (int value = 0; value < 2; value++)
+      if (at_edge_zero[value] == 0)
+        fail($sformatf("no STATUS read accepted at clk_ctl edge 0 after the write response of ENABLE = %0d", value));
+    $display("STATUS[3] bound: reads accepted at clk_ctl edges %0d to %0d after the write response, %0d and %0d at edge 0",
+             lowest, highest, at_edge_zero[0], at_edge_zero[1]);
+  endtask
+
+  // software polling of STATUS[3]
+  task automatic enable_status_polling();
+    bit [31:0] value;
+    longint    edge_response;
+    int        polls;
+
+    // quiet block, short gaps
+    for (int gap = 0; gap < 4; gap++) begin
+      axi_write(REG_ENABLE, 32'hffff_fffe);
+      cycles(gap);
+      expect_register(REG_STATUS, quiet_status(0), $sformatf("first STATUS read %0d cycles after ENABLE written 0", gap));
+      axi_write(REG_ENABLE, 32'h0);
+      expect_register(REG_STATUS, quiet_status(0), "first STATUS read after ENABLE written 0 again");
+      axi_write(REG_ENABLE, 32'hffff_ffff);
+      cycles(gap);
+      expect_register(REG_STATUS, quiet_status(1), $sformatf("first STATUS read %0d cycles after ENABLE written 1", gap));
+      axi_write(REG_ENABLE, 32'h1);
+      expect_register(REG_STATUS, quiet_status(1), "first STATUS read after ENABLE written 1 again");
+    end
+
+    // west port stopped under traffic
+    generator_pattern = PATTERN_RANDOM;
+    generator_base    = 30'h0540_0000;
+    generator_active  = 1;
+    cycles(150);
+    axi_write(REG_ENABLE, 32'h0);
+    edge_response = edge_count;
+    axi_read(REG_STATUS, value);
+    if (value[3] != 0 || value[31:4] != 0)
+      fail($sformatf("first STATUS read after ENABLE written 0 under traffic reads %h", value));
+    while (edge_count < edge_response + 8) @(ticked);
+    enable_expected  = 0;
+    generator_active = 0;
+    polls = 0;
+    do begin
+      axi_read(REG_STATUS, value);
+      polls++;
+      if (value[3] != 0 || value[31:4] != 0)
+        fail($sformatf("STATUS reads %h while ENABLE is 0, poll %0d", value, polls));
+    end while (value[1] == 0 && polls < 200);
+    if (value[1] == 0) fail("STATUS[1] still 0 after 200 polls with ENABLE 0");
+    enable_expected = 1;
+    axi_write(REG_ENABLE, 32'h1);
+    axi_read(REG_STATUS, value);
+    if (value[3] != 1 || value[31:4] != 0)
+      fail($sformatf("first STATUS read after ENABLE written 1 under traffic reads %h", value));
+    wait_quiet(2000, "STATUS[3] polled under traffic");
+    $display("STATUS[3] polling: lines in flight drained after %0d STATUS reads", polls);
+    check_counters("STATUS[3] polling");
+  endtask
+
   task automatic test_registers();
     bit [29:0] a;
     LineRecord line;
     longint    edge_response;
     bit [11:0] unmapped [8];
-    unmapped = '{12'h018, 12'h01c, 12'h048, 12'h04c, 12'h100, 12'h800, 12'hffc, REG_SNAPSHOT};
-    watchdog_limit   = 14000;
+    unmapped = '{12'h018, 12'h01c, 12'h04c, 12'h050, 12'h100, 12'h800, 12'hffc, REG_SNAPSHOT};
+    watchdog_limit   = 40000;
     round_trip       = 40;
     evict_round_trip = 40;
     power_on();
@@ -2410,11 +2704,11 @@ module wcb_tb;
     // reset values
     expect_register(REG_ID, ID_VALUE, "reset value");
     expect_register(REG_ENABLE, 32'h1, "reset value");
-    expect_register(REG_STATUS, 32'h3, "reset value");
+    expect_register(REG_STATUS, 32'hb, "reset value");
     expect_register(REG_ERROR, 32'h0, "reset value");
-    for (int i = 0; i < 10; i++) expect_register(12'(REG_ACCEPTED_BEATS + 4 * i), 32'h0, "reset value");
+    for (int i = 0; i < COUNTER_REGISTERS; i++) expect_register(12'(REG_ACCEPTED_BEATS + 4 * i), 32'h0, "reset value");
     axi_write(REG_SNAPSHOT, 32'h0);
-    for (int i = 0; i < 10; i++) expect_register(12'(REG_ACCEPTED_BEATS + 4 * i), 32'h0, "snapshot after reset");
+    for (int i = 0; i < COUNTER_REGISTERS; i++) expect_register(12'(REG_ACCEPTED_BEATS + 4 * i), 32'h0, "snapshot after reset");
 
     // unmapped and write-only addresses, ignored address bits
     foreach (unmapped[i]) expect_register(unmapped[i], 32'h0, "unmapped or write-only");
@@ -2427,13 +2721,15 @@ module wcb_tb;
     axi_write(REG_STATUS, 32'hffff_ffff);
     axi_write(REG_ERROR, 32'h7fff_ffff);
     axi_write(REG_LINES_IN_FLIGHT, 32'h1234);
-    axi_write(12'h048, 32'hffff_ffff);
+    axi_write(REG_SNOOPS, 32'h5678);
+    axi_write(12'h04c, 32'hffff_ffff);
     expect_register(REG_ID, ID_VALUE, "write to ID");
     expect_register((REG_CONFIG), (sets == 16) ? 32'h0080_2410 : 32'h0040_2408, "write to CONFIG");
-    expect_register(REG_STATUS, 32'h3, "write to STATUS");
+    expect_register(REG_STATUS, 32'hb, "write to STATUS");
     expect_register(REG_ERROR, 32'h0, "write to ERROR");
     expect_register(REG_LINES_IN_FLIGHT, 32'h0, "write to a counter");
-    expect_register(12'h048, 32'h0, "write to an unmapped address");
+    expect_register(REG_SNOOPS, 32'h0, "write to a counter");
+    expect_register(12'h04c, 32'h0, "write to an unmapped address");
 
     // ENABLE
     axi_write(REG_ENABLE, 32'hffff_fffe);
@@ -2461,6 +2757,10 @@ module wcb_tb;
     enable_expected = 1;
     axi_write(REG_ENABLE, 32'h1);
     check_counters("ENABLE");
+
+    // STATUS[3] after ENABLE writes
+    enable_status_bound();
+    enable_status_polling();
 
     // error 1: GO for an idle entry, then for an open ItoMWr line
     send_raw_rsp(OPCODE_GO, 7'h05, 12'h0);
@@ -2543,7 +2843,85 @@ module wcb_tb;
     end
     generator_active = 0;
     drain_and_check("registers");
+    snapshot_edge_sweep();
+    check_counters("snapshot edges");
+    snoop_carries();
+    check_counters("snoop carries");
+
+    // An address that aliases a counter reads 0 while the counters are 0, so the
+    // unmapped reads are repeated with the counters nonzero.
+    foreach (unmapped[i]) expect_register(unmapped[i], 32'h0, "unmapped or write-only after traffic");
   endtask
+
+`ifdef SNOOPS_DEPOSIT
+  // ==========================================================================
+  // Run: SNOOPS across its wrap
+  // ==========================================================================
+  // The run deposits 2^32 - 16 into the counter register at the falling clk_core edge
+  // after edge 200, since no run can send 2^32 snoops. The netlists have no such name
+  // and the sign-off bench may not reach inside the design, so the run builds only with
+  // SNOOPS_DEPOSIT defined, on the RTL, as a bench of its own.
+  localparam longint SNOOPS_DEPOSIT_EDGE  = 200;
+  localparam longint SNOOPS_DEPOSIT_VALUE = 64'hffff_fff0;
+
+  task automatic test_snoops_wrap();
+    bit [29:0] open_lines [4];
+    bit [31:0] value;
+    watchdog_limit   = 4000;
+    round_trip       = 40;
+    evict_round_trip = 40;
+    power_on();
+    axi_write(REG_SNAPSHOT, 32'h1);
+    check_snoop_counts("before the deposit", 0, 0);
+
+    // deposit at a stated edge
+    if (edge_count >= SNOOPS_DEPOSIT_EDGE) fail($sformatf("power-on took %0d edges", edge_count));
+    while (edge_count < SNOOPS_DEPOSIT_EDGE) @(ticked);
+    @(negedge clk_core);
+    dut.u_counters.snoop_count = 32'(SNOOPS_DEPOSIT_VALUE);
+    count_snoops = SNOOPS_DEPOSIT_VALUE;
+    $display("snoops wrap: SNOOPS deposited %h after edge %0d", 32'(SNOOPS_DEPOSIT_VALUE), edge_count);
+
+    // the shadow keeps its old value until a SNAPSHOT write
+    expect_register(REG_SNOOPS, 32'h0, "shadow after the deposit");
+    axi_write(REG_SNAPSHOT, 32'h1);
+    check_snoop_counts("snapshot after the deposit", count_snoops, count_snoops);
+
+    // up to the last value, one snapshot each
+    for (longint total = SNOOPS_DEPOSIT_VALUE + 13; total < 64'h1_0000_0000; total++) begin
+      snoop_misses_to(total, "up to the wrap");
+      axi_write(REG_SNAPSHOT, 32'h1);
+      check_snoop_counts($sformatf("snapshot at %h", 32'(total)), count_snoops, count_snoops);
+    end
+
+    // across the wrap: three misses back to back
+    snoop_misses_to(64'h1_0000_0002, "across the wrap");
+    expect_register(REG_SNOOPS, 32'hffff_ffff, "shadow after the wrap, before a SNAPSHOT");
+    axi_write(REG_SNAPSHOT, 32'h1);
+    expect_register(REG_SNOOPS, 32'h2, "snapshot after the wrap");
+    check_snoop_counts("snapshot after the wrap", count_snoops, count_snoops);
+
+    // Every snoop before the wrap missed, so SNOOP_HITS <= SNOOPS must hold after it. Four
+    // open lines are snooped back to back while their requests wait.
+    for (int j = 0; j < 4; j++) begin
+      LineRecord line;
+      open_lines[j] = next_case_address();
+      line = line_of(open_lines[j]);
+      line.round_trip = 200;
+      send_beat(open_lines[j], partial_mask(), 4'(j));
+    end
+    foreach (open_lines[j]) wait_request(open_lines[j]);
+    foreach (open_lines[j]) send_snoop(open_lines[j], 0);
+    wait_snoops();
+    axi_write(REG_SNAPSHOT, 32'h1);
+    check_snoop_counts("hits after the wrap", count_snoops, count_snoops);
+    expect_register(REG_SNOOP_HITS, 32'h4, "hits after the wrap");
+    wait_quiet(600, "snoops wrap");
+    check_counters("snoops wrap");
+    axi_read(REG_SNOOPS, value);
+    $display("snoops wrap: SNOOPS %h at the end, %0d snoops back to back", value, snoops_back_to_back);
+  endtask
+`endif
 
   // ==========================================================================
   // Run: resets
@@ -2655,6 +3033,13 @@ module wcb_tb;
       else if (kind[old_lines[i]] != 1) probe_pull.push_back(old_lines[i]);
     end
 
+    // snoops counted before the reset, all misses
+    for (int j = 0; j < 4; j++) send_snoop(base + 30'h1c_0000 + 30'(j), j % 2);
+    wait_snoops();
+    axi_write(REG_SNAPSHOT, 32'h1);
+    check_snoop_counts({what, ": snoops before the reset"}, count_snoops, count_snoops);
+    if (count_snoops < 4) fail($sformatf("%s: %0d snoops counted before the reset", what, count_snoops));
+
     // an error captured before the reset
     send_raw_rsp(OPCODE_GO, {idle_bank, 4'd7, 2'd3}, 12'h0);
     expect_error(1, {idle_bank, 4'd7, 2'd3}, {what, ": error before the reset"});
@@ -2692,11 +3077,11 @@ module wcb_tb;
     cycles(16);
 
     // shadows, counters, ERROR and STATUS
-    for (int i = 0; i < 10; i++) expect_register(12'(REG_ACCEPTED_BEATS + 4 * i), 32'h0, {what, ": shadow after the reset"});
+    for (int i = 0; i < COUNTER_REGISTERS; i++) expect_register(12'(REG_ACCEPTED_BEATS + 4 * i), 32'h0, {what, ": shadow after the reset"});
     axi_write(REG_SNAPSHOT, 32'h1);
-    for (int i = 0; i < 10; i++) expect_register(12'(REG_ACCEPTED_BEATS + 4 * i), 32'h0, {what, ": counter after the reset"});
+    for (int i = 0; i < COUNTER_REGISTERS; i++) expect_register(12'(REG_ACCEPTED_BEATS + 4 * i), 32'h0, {what, ": counter after the reset"});
     expect_register(REG_ERROR, 32'h0, {what, ": ERROR after the reset"});
-    expect_register(REG_STATUS, 32'h3, {what, ": STATUS after the reset"});
+    expect_register(REG_STATUS, 32'hb, {what, ": STATUS after the reset"});
 
     // no d2h credit: a full line and a snoop get no request and no response until the
     // host returns credits (a message without a credit fails at once)
@@ -2732,11 +3117,13 @@ module wcb_tb;
 
     // snoops to every old line find nothing
     axi_write(REG_SNAPSHOT, 32'h1);
+    check_snoop_counts({what, ": before the snoops to the old lines"}, count_snoops, count_snoops);
     axi_read(REG_SNOOP_HITS, value);
     foreach (old_lines[i]) send_snoop(old_lines[i], 0);
     wait_snoops(800);
     axi_write(REG_SNAPSHOT, 32'h1);
     expect_register(REG_SNOOP_HITS, value, {what, ": snoops to the lines held before the reset"});
+    check_snoop_counts({what, ": snoops to the lines held before the reset"}, count_snoops, count_snoops);
     expect_register(REG_LINES_IN_FLIGHT, 32'h0, {what, ": lines in flight before the old lines return"});
 
     // every old line again, in its old order: the lowest free way, one request, and
@@ -2806,9 +3193,9 @@ module wcb_tb;
     rst_core_n = 1;
     cycles(16);
     axi_write(REG_SNAPSHOT, 32'h1);
-    for (int i = 0; i < 10; i++) expect_register(12'(REG_ACCEPTED_BEATS + 4 * i), 32'h0, {what, ": counter after the reset"});
+    for (int i = 0; i < COUNTER_REGISTERS; i++) expect_register(12'(REG_ACCEPTED_BEATS + 4 * i), 32'h0, {what, ": counter after the reset"});
     expect_register(REG_ERROR, 32'h0, {what, ": ERROR after the reset"});
-    expect_register(REG_STATUS, 32'h3, {what, ": STATUS after the reset"});
+    expect_register(REG_STATUS, 32'hb, {what, ": STATUS after the reset"});
 
     // the idle bank's lines again: the lowest free way and one request each
     foreach (idle_lines[i]) begin
@@ -2832,10 +3219,91 @@ module wcb_tb;
     check_counters(what);
   endtask
 
+  // core reset alone with ENABLE 0
+  task automatic core_reset_enable_case(bit phase, int launch, output int accepted);
+    bit [31:0] value;
+    longint    release_edge;
+    longint    start;
+    string     what;
+    what = $sformatf("core reset with ENABLE 0, phase %0d, read raised after edge %0d", phase, launch);
+    axi_write(REG_ENABLE, 32'h0);
+    expect_register(REG_STATUS, quiet_status(0), {what, ": STATUS before the reset"});
+    enable_expected = 0;
+
+    // STATUS during the reset
+    rst_core_n = 0;
+    start = edge_count;
+    cycles(2);
+    axi_read(REG_STATUS, value);
+    if (axi_aborted || axi_accept_core_edge <= start)
+      fail({what, ": read during the reset not accepted while the pin was low"});
+    else if (value[3] != 1 || value[0] != 0 || value[31:4] != 0)
+      fail($sformatf("%s: STATUS reads %h during the reset", what, value));
+    while (edge_count < start + 8) @(ticked);
+
+    // Edge 1 is the first edge that samples the pin high. A read accepted after edge 3
+    // must give ENABLE's 0 again, and one accepted at edges 1 to 3 may give either value.
+    wait_phase(phase);
+    rst_core_n   = 1;
+    release_edge = edge_count + 1;
+    while (edge_count < release_edge + launch - 1) @(ticked);
+    axi_read(REG_STATUS, value);
+    accepted = int'(axi_accept_core_edge - release_edge + 1);
+    if (axi_aborted) fail({what, ": read after the release aborted"});
+    else if (value[31:4] != 0 || (accepted > 3 && value[3] != 0))
+      fail($sformatf("%s: STATUS reads %h, accepted at edge %0d after the release", what, value, accepted));
+    cycles(16);
+  endtask
+
+  // The release phase makes edge 4 or edge 5 the first clk_ctl edge after edge 3, and
+  // the earliest read judged must land there.
+  task automatic core_reset_enable_sweep();
+    int accepted;
+    int earliest;
+    for (int phase = 0; phase < 2; phase++) begin
+      earliest = 99;
+      for (int launch = 0; launch < 4; launch++) begin
+        core_reset_enable_case(phase, launch, accepted);
+        if (accepted > 3 && accepted < earliest) earliest = accepted;
+      end
+      if (earliest > 5)
+        fail($sformatf("no STATUS read accepted at edge 4 or 5 after a core reset at phase %0d (earliest %0d)", phase, earliest));
+      $display("STATUS[3] after a core reset at phase %0d: earliest read after edge 3 accepted at edge %0d", phase, earliest);
+    end
+    expect_register(REG_ENABLE, 32'h0, "ENABLE after core resets");
+    check_counters("core resets with ENABLE 0");
+  endtask
+
+  // control reset alone with ENABLE 0
+  task automatic control_reset_enable_case(bit phase, bit status_first);
+    bit [31:0] value;
+    string     what;
+    what = $sformatf("control reset with ENABLE 0, phase %0d, %0s read first", phase, status_first ? "STATUS" : "ENABLE");
+    axi_write(REG_ENABLE, 32'h0);
+    expect_register(REG_STATUS, quiet_status(0), {what, ": STATUS before the reset"});
+    enable_expected = 0;
+    wait_phase(phase);
+    rst_ctl_n = 0;
+    cycles(8);
+    rst_ctl_n = 1;
+    enable_expected = 1;
+    for (int read = 0; read < 2; read++) begin
+      bit status;
+      status = (read == 0) == status_first;
+      axi_start(0, status ? REG_STATUS : REG_ENABLE, 0);
+      while (!axi_done) @(ticked);
+      value = axi_rdata;
+      if (axi_aborted) fail($sformatf("%s: read %0d after the release aborted", what, read + 1));
+      else if (value !== (status ? quiet_status(1) : 32'h1))
+        fail($sformatf("%s: %0s reads %h at read %0d after the release", what, status ? "STATUS" : "ENABLE", value, read + 1));
+    end
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit [29:0] a;
     longint    beats_before;
+    longint    snoops_before;
     watchdog_limit   = 26000;
     progress_limit   = 6000;
     round_trip       = 48;
@@ -2894,12 +3362,15 @@ module wcb_tb;
       cycles(12);
       traffic_on(30'h0800_0000 + 30'(phase) * 30'h10_0000);
       cycles(100);
+      send_snoop(west_current.address, 1);
+      send_snoop(30'h0880_0000 + 30'(phase), 0);
       axi_write(REG_ENABLE, 32'h0);
       cycles(8);
       enable_expected = 0;
       cycles(20);
       beats_before = count_beats;
       wait_phase(phase);
+      snoops_before = count_snoops;
       rst_ctl_n = 0;
       cycles(8);
       rst_ctl_n = 1;
@@ -2913,6 +3384,8 @@ module wcb_tb;
       axi_write(REG_SNAPSHOT, 32'h1);
       axi_read(REG_ACCEPTED_BEATS, value);
       if (value < 32'(beats_before)) fail("counters cleared by the control reset");
+      check_snoop_counts("SNOOPS after the control reset", snoops_before, count_snoops);
+      if (snoops_before == 0) fail("no snoop counted before the control reset");
       check_conservation("after a control reset");
       generator_active = 0;
       wait_quiet(2000, "control reset");
@@ -2920,6 +3393,14 @@ module wcb_tb;
       error_expected = 0;
     end
     check_counters("control resets");
+
+    // STATUS[3] across single resets
+    core_reset_enable_sweep();
+    for (int phase = 0; phase < 2; phase++) begin
+      control_reset_enable_case(phase, 1);
+      control_reset_enable_case(phase, 0);
+    end
+    check_counters("STATUS[3] across resets");
 
     // a reset in each cycle of a SNAPSHOT write and of a counter read
     for (int offset = 0; offset < 4; offset++) begin
@@ -2958,8 +3439,9 @@ module wcb_tb;
     cycles(8);
     axi_read(REG_STATUS, value);
     if (value[0] != 0) fail($sformatf("STATUS reads %h during the core reset", value));
+    if (value[3] != 1 || value[31:4] != 0) fail($sformatf("STATUS[3] or an unused bit wrong during the core reset: %h", value));
     axi_write(REG_SNAPSHOT, 32'h1);
-    for (int i = 0; i < 10; i++) expect_register(12'(REG_ACCEPTED_BEATS + 4 * i), 32'h0, "counter during the core reset");
+    for (int i = 0; i < COUNTER_REGISTERS; i++) expect_register(12'(REG_ACCEPTED_BEATS + 4 * i), 32'h0, "counter during the core reset");
     rst_core_n = 1;
     cycles(20);
 
@@ -2973,9 +3455,10 @@ module wcb_tb;
     pulse_reset(1, 0, 8, 0);
     cycles(20);
     axi_write(REG_SNAPSHOT, 32'h1);
+    check_snoop_counts("snoops after a reset with an idle bank", count_snoops, count_snoops);
     expect_register(REG_LINES_IN_FLIGHT, 32'h0, "lines after a reset with an idle bank");
     expect_register(REG_ACCEPTED_LINES, 32'h0, "lines after a reset with an idle bank");
-    expect_register(REG_STATUS, 32'h3, "STATUS after a reset with an idle bank");
+    expect_register(REG_STATUS, 32'hb, "STATUS after a reset with an idle bank");
     for (int j = 0; j < 12; j++) begin
       a = address_in_entry({1'b1, 4'(j % 8)}, 30'h0a00_0000 + 30'(j) * 30'h400);
       send_beat(a, partial_mask(), 4'(j));
@@ -3016,10 +3499,25 @@ module wcb_tb;
   // ==========================================================================
   // Run: random traffic with snoops
   // ==========================================================================
+  // a line with beats in the block, seven times in ten, or any line of the traffic's region
+  function automatic bit [29:0] random_snoop_line();
+    int        pick;
+    bit [29:0] a;
+    if (rand_range(0, 9) < 7 && busy_lines.size() > 0) begin
+      pick = rand_range(0, busy_lines.size() - 1);
+      foreach (busy_lines[b]) begin
+        if (pick == 0) a = b;
+        pick--;
+      end
+    end else a = 30'h0b00_0000 + 30'(rand_range(0, 15)) * 30'h1000 + 30'(rand_range(0, 63));
+    return a;
+  endfunction
+
   task automatic test_random();
     real       figure;
     int        pick;
     bit [29:0] a;
+    bit [29:0] second;
     watchdog_limit    = 16000;
     if (!$test$plusargs("round_trip=")) begin
       round_trip       = 100;
@@ -3037,14 +3535,15 @@ module wcb_tb;
     window_open       = 1;
     for (int step = 0; step < 300; step++) begin
       cycles(rand_range(4, 40));
-      if (rand_range(0, 9) < 7 && busy_lines.size() > 0) begin
-        pick = rand_range(0, busy_lines.size() - 1);
-        foreach (busy_lines[b]) begin
-          if (pick == 0) a = b;
-          pick--;
-        end
-      end else a = 30'h0b00_0000 + 30'(rand_range(0, 15)) * 30'h1000 + 30'(rand_range(0, 63));
+      a = random_snoop_line();
       send_snoop(a, rand_range(0, 1));
+
+      // A quarter of the steps add a snoop to another line, due at the same edge, so the
+      // host samples the two at consecutive edges while it holds two h2d_snp credits.
+      if (rand_range(0, 3) == 0) begin
+        second = random_snoop_line();
+        if (second != a) send_snoop(second, rand_range(0, 1));
+      end
       if (rand_range(0, 49) == 0) begin
         pick = rand_range(0, 2);
         credit_stop[pick] = 1;
@@ -3057,6 +3556,8 @@ module wcb_tb;
     figure = window_figure(0);
     $display("FIGURE random_line_cycles %0.2f", figure);
     drain_and_check("random", 6000);
+    $display("random: %0d snoops, %0d of them sampled one edge after another", count_snoops, snoops_back_to_back);
+    if (snoops_back_to_back == 0) fail("random: no snoops sampled back to back");
   endtask
 
   // ==========================================================================
@@ -3112,8 +3613,27 @@ module wcb_tb;
     memory[a] = line;
   endfunction
 
-  // plays one file with its anchored snoops moved by shift cycles; returns the number of anchored snoops
-  task automatic play_traffic(string name, int shift, bit [29:0] relocation, output int anchored);
+  // The traffic cases are read from the tests folder beside the bench's own tb folder,
+  // because the runs start in the project root and a patched copy of the bench and its
+  // cases may sit in another folder.
+  function automatic string cases_folder();
+    string file;
+    int    slashes;
+    file    = `__FILE__;
+    slashes = 0;
+    for (int i = file.len() - 1; i >= 0; i--) begin
+      if (file[i] != "/") continue;
+      slashes++;
+      if (slashes == 2) return {file.substr(0, i), "tests/cases/"};
+    end
+    return "tests/cases/";
+  endfunction
+
+  // plays one file with its anchored snoops moved by shift cycles; returns the number of
+  // anchored snoops and of snoops to lines that no beat of the file writes
+  task automatic play_traffic(string name, int shift, bit [29:0] relocation, output int anchored, output int misses);
+    bit        beat_lines [bit [29:0]];
+    bit [29:0] snoop_lines [$];
     int        fd;
     int        seed;
     string     text;
@@ -3124,9 +3644,10 @@ module wcb_tb;
     anchor_t   anchor;
 
     anchored = 0;
-    fd = $fopen({"tests/cases/", name, ".traffic"}, "r");
+    misses   = 0;
+    fd = $fopen({cases_folder(), name, ".traffic"}, "r");
     if (fd == 0) begin
-      fail($sformatf("cannot read tests/cases/%s.traffic", name));
+      fail($sformatf("cannot read %s%s.traffic", cases_folder(), name));
       return;
     end
     base     = edge_count + 4;
@@ -3150,10 +3671,12 @@ module wcb_tb;
         if (parse_number(words[1]) < previous) fail($sformatf("%s: beats out of edge order", name));
         previous = parse_number(words[1]);
         west_queue.push_back(b);
+        beat_lines[a] = 1;
       end else if (words[0] == "snoop" && words.size() == 3) begin
         a = 30'(parse_number(words[2])) + relocation;
         traffic_memory(a, 30'(parse_number(words[2])), seed);
         send_snoop(a, agent_writes, base + parse_number(words[1]));
+        snoop_lines.push_back(a);
       end else if (words[0] == "snoop" && words.size() == 6 && words[2] == "after") begin
         anchor.event_name    = words[3];
         anchor.event_address = 30'(parse_number(words[4])) + relocation;
@@ -3161,6 +3684,7 @@ module wcb_tb;
         anchor.offset        = int'(parse_number(words[5])) + shift;
         traffic_memory(anchor.address, 30'(parse_number(words[1])), seed);
         anchors.push_back(anchor);
+        snoop_lines.push_back(anchor.address);
         anchored++;
       end else if (words[0] == "delay" && words.size() == 4) begin
         a = 30'(parse_number(words[1])) + relocation;
@@ -3169,6 +3693,7 @@ module wcb_tb;
       end else fail($sformatf("%s: unrecognised line: %s", name, text));
     end
     $fclose(fd);
+    foreach (snoop_lines[i]) if (!beat_lines.exists(snoop_lines[i])) misses++;
 
     wait_quiet(6000, $sformatf("%s shifted by %0d", name, shift));
     if (anchors.size() > 0) fail($sformatf("%s: %0d anchored snoops never met their event", name, anchors.size()));
@@ -3176,15 +3701,16 @@ module wcb_tb;
   endtask
 
   // counters from a new snapshot
-  task automatic read_counters(output bit [31:0] value [10]);
+  task automatic read_counters(string what, output bit [31:0] value [COUNTER_REGISTERS]);
     axi_write(REG_SNAPSHOT, 32'h1);
-    for (int i = 0; i < 10; i++) axi_read(12'(REG_ACCEPTED_BEATS + 4 * i), value[i]);
+    for (int i = 0; i < COUNTER_REGISTERS; i++) axi_read(12'(REG_ACCEPTED_BEATS + 4 * i), value[i]);
+    if (value[7] > value[10]) fail($sformatf("%s: SNOOP_HITS %0d above SNOOPS %0d", what, value[7], value[10]));
   endtask
 
   // comparison with the reference model
-  task automatic check_reference(string name, bit [29:0] relocation, bit [31:0] start_counts [10]);
-    string      counter_names [10];
-    bit [31:0]  end_counts [10];
+  task automatic check_reference(string name, bit [29:0] relocation, bit [31:0] start_counts [COUNTER_REGISTERS]);
+    string      counter_names [COUNTER_REGISTERS];
+    bit [31:0]  end_counts [COUNTER_REGISTERS];
     bit [31:0]  count;
     int         fd;
     string      text;
@@ -3197,12 +3723,12 @@ module wcb_tb;
     int         counters;
     int         reference_sets;
     counter_names = '{"ACCEPTED_BEATS", "ACCEPTED_LINES", "RETIRED_LINES", "LINES_IN_FLIGHT", "REQ_RDOWN",
-                      "REQ_ITOMWR", "REQ_DIRTYEVICT", "SNOOP_HITS", "SNOOP_FORWARDS", "REPLAYS"};
-    read_counters(end_counts);
+                      "REQ_ITOMWR", "REQ_DIRTYEVICT", "SNOOP_HITS", "SNOOP_FORWARDS", "REPLAYS", "SNOOPS"};
+    read_counters(name, end_counts);
 
-    fd = $fopen({"tests/cases/", name, ".expected"}, "r");
+    fd = $fopen({cases_folder(), name, ".expected"}, "r");
     if (fd == 0) begin
-      fail($sformatf("cannot read tests/cases/%s.expected", name));
+      fail($sformatf("cannot read %s%s.expected", cases_folder(), name));
       return;
     end
     section        = "";
@@ -3236,7 +3762,7 @@ module wcb_tb;
       // counters: the model's nominal run, compared exactly (a timing dependent counter
       // also carries the range over the model's shifted runs, which is not used)
       if (section == "counters" && words.size() >= 2) begin
-        for (int i = 0; i < 10; i++) begin
+        for (int i = 0; i < COUNTER_REGISTERS; i++) begin
           if (words[0] != counter_names[i]) continue;
           count = (i == 3) ? end_counts[i] : end_counts[i] - start_counts[i];
           nominal = int'(parse_number(words[1]));
@@ -3247,37 +3773,48 @@ module wcb_tb;
       end
     end
     $fclose(fd);
-    if (counters != 10 || lines == 0)
+    if (counters != COUNTER_REGISTERS || lines == 0)
       fail($sformatf("%s: reference output holds %0d counters and %0d lines", name, counters, lines));
     $display("reference %s: %0d counters and %0d lines compared", name, counters, lines);
   endtask
 
-  // A traffic file played with its snoops moved by shift cycles. Every snoop of a traffic
-  // case is anchored to an event of its own line, between the line's request and its
-  // retirement, so each one finds the line in the block: SNOOP_HITS grows by the number
-  // of snoops, exactly. REPLAYS grows by the host's certain replays, exactly, unless a
-  // GO went out while the snoop to its line was open, which leaves the replay open
-  // (then between the certain and the possible replays).
+  // A traffic file played with its snoops moved by shift cycles. Every anchored snoop of a
+  // traffic case is anchored to an event of its own line, between the line's request and
+  // its retirement, so it finds the line in the block, and a snoop to a line that no beat
+  // of the file writes finds nothing. SNOOPS grows by the number of snoops and SNOOP_HITS
+  // by the snoops less those misses, exactly. REPLAYS grows by the host's certain replays,
+  // exactly, unless a GO went out while the snoop to its line was open, which leaves the
+  // replay open (then between the certain and the possible replays).
   task automatic play_counted(string name, int shift, bit [29:0] relocation, output int anchored);
-    bit [31:0] hits_before, hits_after, replays_before, replays_after;
+    bit [31:0] hits_before, hits_after, replays_before, replays_after, snoops_counted_before, snoops_counted_after;
     longint    snoops_before, low_before, high_before;
     longint    snoops_played, low, high;
+    int        misses;
     axi_write(REG_SNAPSHOT, 32'h1);
     axi_read(REG_SNOOP_HITS, hits_before);
     axi_read(REG_REPLAYS, replays_before);
+    axi_read(REG_SNOOPS, snoops_counted_before);
+    if (hits_before > snoops_counted_before)
+      fail($sformatf("%s shifted by %0d: SNOOP_HITS %0d above SNOOPS %0d", name, shift, hits_before, snoops_counted_before));
     snoops_before = count_snoops;
     low_before    = replay_low;
     high_before   = replay_high;
-    play_traffic(name, shift, relocation, anchored);
+    play_traffic(name, shift, relocation, anchored, misses);
     axi_write(REG_SNAPSHOT, 32'h1);
     axi_read(REG_SNOOP_HITS, hits_after);
     axi_read(REG_REPLAYS, replays_after);
+    axi_read(REG_SNOOPS, snoops_counted_after);
     snoops_played = count_snoops - snoops_before;
+    if (hits_after > snoops_counted_after)
+      fail($sformatf("%s shifted by %0d: SNOOP_HITS %0d above SNOOPS %0d", name, shift, hits_after, snoops_counted_after));
+    if (snoops_counted_after - snoops_counted_before != 32'(snoops_played))
+      fail($sformatf("%s shifted by %0d: SNOOPS grew by %0d for %0d snoops", name, shift,
+                     snoops_counted_after - snoops_counted_before, snoops_played));
     low           = replay_low - low_before;
     high          = replay_high - high_before;
-    if (hits_after - hits_before != 32'(snoops_played))
-      fail($sformatf("%s shifted by %0d: SNOOP_HITS grew by %0d for %0d snoops", name, shift,
-                     hits_after - hits_before, snoops_played));
+    if (hits_after - hits_before != 32'(snoops_played - misses))
+      fail($sformatf("%s shifted by %0d: SNOOP_HITS grew by %0d for %0d snoops, %0d of them misses", name, shift,
+                     hits_after - hits_before, snoops_played, misses));
     if (low == high && replays_after - replays_before != 32'(low))
       fail($sformatf("%s shifted by %0d: REPLAYS grew by %0d, the host saw %0d replays", name, shift,
                      replays_after - replays_before, low));
@@ -3285,22 +3822,25 @@ module wcb_tb;
       fail($sformatf("%s shifted by %0d: REPLAYS grew by %0d, outside %0d to %0d", name, shift,
                      replays_after - replays_before, low, high));
     if (low == high) exact_plays++;
-    $display("counted %s shifted by %0d: snoops %0d hits %0d replays %0d (host %0d to %0d)", name, shift, snoops_played,
-             hits_after - hits_before, replays_after - replays_before, low, high);
+    $display("counted %s shifted by %0d: snoops %0d (SNOOPS %0d, misses %0d) hits %0d replays %0d (host %0d to %0d)",
+             name, shift, snoops_played, snoops_counted_after - snoops_counted_before, misses, hits_after - hits_before,
+             replays_after - replays_before, low, high);
   endtask
 
   // ==========================================================================
   // Run: protocol model counterexamples
   // ==========================================================================
   task automatic test_counterexamples();
-    string names [8];
+    string names [9];
     int    anchored;
+    int    misses;
     int    relocation;
     names = '{"r1_snoop_between_go_and_fill", "case1_snoop_with_go", "case2_snoop_owned_without_token",
               "case3_replay_waits_for_fill", "r2_snoop_at_dirtyevict", "r3_beat_at_release",
-              "new_line_byte_valid", "snoop_waits_for_fill"};
+              "new_line_byte_valid", "snoop_waits_for_fill", "snoop_misses_back_to_back"};
     watchdog_limit = 60000;
     power_on();
+    $display("traffic cases from %s", cases_folder());
 
     // every file, its anchored snoops moved by -2 to +2 cycles, each pass at fresh addresses;
     // SNOOP_HITS and REPLAYS of each pass checked exactly where the traffic gives them
@@ -3318,10 +3858,10 @@ module wcb_tb;
     // nominal plays against the reference model
     agent_writes = 0;
     foreach (names[i]) begin
-      bit [31:0] start_counts [10];
+      bit [31:0] start_counts [COUNTER_REGISTERS];
       relocation++;
-      read_counters(start_counts);
-      play_traffic(names[i], 0, 30'(relocation) << 20, anchored);
+      read_counters(names[i], start_counts);
+      play_traffic(names[i], 0, 30'(relocation) << 20, anchored, misses);
       check_reference(names[i], 30'(relocation) << 20, start_counts);
     end
     agent_writes = 1;
@@ -3363,6 +3903,9 @@ module wcb_tb;
       "resets":          test_resets();
       "random":          test_random();
       "counterexamples": test_counterexamples();
+`ifdef SNOOPS_DEPOSIT
+      "snoops_wrap":     test_snoops_wrap();
+`endif
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(4);
