@@ -179,7 +179,8 @@ module wcb
   logic                                                 request_credit_overflow;
 
   // Order tracker
-  logic                                                 pop_pending;
+  logic [1:0]                                           pass_valid;
+  logic [1:0][ENTRY_BITS:0]                             pass_entry;
 
   // Snoop responder
   logic                                                 snoop_waiting;
@@ -453,7 +454,10 @@ module wcb
     .entry_stream            (entry_stream),
     .entry_uqid              (entry_uqid),
     .snoop_waiting           (snoop_waiting),
-    .snoop_active            (snoop_active),
+    .snoop_bank              (snoop_bank),
+    .snoop_set               (snoop_set),
+    .snoop_tag               (snoop_tag),
+    .snoop_forward           (snoop_forward),
     .data_credit_available   (data_credit_available),
     .request_select          (request_select),
     .evict_select            (evict_select),
@@ -510,7 +514,8 @@ module wcb
     .forward_entry  (snoop_pop_entry),
     .forward_stream (snoop_pop_stream),
     .token          (token),
-    .pop_pending    (pop_pending)
+    .pass_valid     (pass_valid),
+    .pass_entry     (pass_entry)
   );
 
   // ----------------------------------------------------------------------------
@@ -529,7 +534,8 @@ module wcb
     .d2h_rsp_opcode        (d2h_rsp_opcode),
     .d2h_rsp_uqid          (d2h_rsp_uqid),
     .d2h_rsp_credit        (d2h_rsp_credit),
-    .pop_pending           (pop_pending),
+    .pass_valid            (pass_valid),
+    .pass_entry            (pass_entry),
     .lookup_waiting        (snoop_waiting),
     .lookup_active         (snoop_active),
     .lookup_bank           (snoop_bank),

@@ -169,9 +169,12 @@ module wcb_counters (
     enable_delayed[1] <= enable_delayed[0];
   end
 
+  // A core reset alone loads the copy from the delayed register, which the
+  // core reset does not clear, so the west port stays closed while ENABLE is 0.
+  // In a joint reset the control domain is in reset and the copy is 1.
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
-      core_enable <= 1'b1;
+      core_enable <= ctl_in_reset ? 1'b1 : enable_delayed[1];
     end else if (!ctl_in_reset) begin
       core_enable <= enable_delayed[1];
     end
@@ -255,7 +258,7 @@ module wcb_counters (
   reset_clear_sampled: assert property (@(posedge core_reset_n) $time == 0 || clear_sampled == 1'b0);
   reset_clear_previous: assert property (@(posedge core_reset_n) $time == 0 || clear_previous == 1'b0);
   reset_error_clear: assert property (@(posedge core_reset_n) $time == 0 || error_clear == 1'b0);
-  reset_core_enable: assert property (@(posedge core_reset_n) $time == 0 || core_enable == 1'b1);
+  reset_core_enable: assert property (@(posedge core_reset_n) $time == 0 || (ctl_in_reset ? core_enable == 1'b1 : !$isunknown(core_enable)));
   reset_shadow_in_flight: assert property (@(posedge core_reset_n) $time == 0 || shadow_in_flight == '0);
   reset_snoop_count: assert property (@(posedge core_reset_n) $time == 0 || snoop_count == '0);
   reset_snoop_shadow: assert property (@(posedge core_reset_n) $time == 0 || snoop_shadow == '0);

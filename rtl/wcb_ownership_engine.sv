@@ -28,7 +28,10 @@ module wcb_ownership_engine
 
   // Other users of the line table and the data channel
   input  logic                                  snoop_waiting,
-  input  logic                                  snoop_active,
+  input  logic                                  snoop_bank,
+  input  logic [SET_BITS-1:0]                   snoop_set,
+  input  logic [TAG_BITS-1:0]                   snoop_tag,
+  input  logic                                  snoop_forward,
   input  logic                                  data_credit_available,
 
   // Selections
@@ -112,6 +115,7 @@ module wcb_ownership_engine
   logic [ENTRIES-1:0]         release_ready;
   logic                       release_picked_valid;
   logic [ENTRY_BITS:0]        release_picked_entry;
+  logic                       release_snooped;
   logic                       release_fire;
 
   // Write-back
@@ -229,14 +233,14 @@ module wcb_ownership_engine
   // ----------------------------------------------------------------------------
   // Release
   // ----------------------------------------------------------------------------
-  // The release is picked one cycle ahead as well, and the line that leaves
-  // now is not picked again. No release is applied while a snoop waits to look
-  // up, so that the snoop sees the owned line and forwards it itself. This
-  // also clears the token pipeline for the snoop, which may not look up while
-  // a pop is pending.
+  // The release is picked one cycle ahead as well, and the line picked now is
+  // not picked again in the next cycle. A snoop wins over the release of its
+  // own line: while the snoop at the head of the queue looks up the picked
+  // line, that line is not released, so the snoop sees it owned and forwards
+  // it itself. Releases of other lines go on beside the snoop.
   assign release_decode = ENTRIES'(entry_onehot(7'(release_picked_entry))) & {ENTRIES{release_picked_valid}};
 
-  assign release_ready = release_candidate & ~(release_decode & {ENTRIES{!snoop_waiting}});
+  assign release_ready = release_candidate & ~release_decode;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -250,7 +254,10 @@ module wcb_ownership_engine
     release_picked_entry <= (ENTRY_BITS + 1)'(onehot_index(lowest_request(128'(release_ready))));
   end
 
-  assign release_fire   = !snoop_waiting && |(release_decode & release_candidate);
+  assign release_snooped = snoop_waiting
+                           && release_picked_entry[ENTRY_BITS:WAY_BITS] == {snoop_bank, snoop_set}
+                           && entry_tag[release_picked_entry] == snoop_tag;
+  assign release_fire   = !release_snooped && |(release_decode & release_candidate);
   assign release_select = release_decode & {ENTRIES{release_fire}};
   assign release_valid  = release_fire;
   assign release_entry  = release_picked_entry;
@@ -261,10 +268,12 @@ module wcb_ownership_engine
   // ----------------------------------------------------------------------------
   // The entry retires when its data read is scheduled. Release was at least
   // one cycle earlier, so every beat merged before the release has written.
+  // Forwarded data goes first, so the write-back waits only in a cycle in
+  // which a snoop forwards; a snoop that answers RspIHitI does not stop it.
   always_comb begin
     logic [ENTRIES-1:0] lowest;
     lowest = ENTRIES'(lowest_request(128'(send_candidate)));
-    send_onehot = (snoop_active || !data_credit_available) ? '0 : lowest;
+    send_onehot = (snoop_forward || !data_credit_available) ? '0 : lowest;
   end
 
   assign send_select = send_onehot;

@@ -26,7 +26,8 @@ module wcb_snoop_responder
   input  logic                                d2h_rsp_credit,
 
   // Lookup in the bank of the head snoop
-  input  logic                                pop_pending,
+  input  logic [1:0]                          pass_valid,
+  input  logic [1:0][ENTRY_BITS:0]            pass_entry,
   output logic                                lookup_waiting,
   output logic                                lookup_active,
   output logic                                lookup_bank,
@@ -92,6 +93,8 @@ module wcb_snoop_responder
   logic                              hit_token;
   logic                              forward_owned;
   logic                              wait_fill;
+  logic [1:0]                        pass_in_set;
+  logic                              wait_token;
   logic                              stall;
   logic                              done;
 
@@ -159,11 +162,10 @@ module wcb_snoop_responder
     end
   end
 
-  // No lookup while a token is still being passed, so that a snoop never
-  // sees a stale token. Releases stop while a snoop waits, so the delay is
-  // one cycle at most.
+  // The lookup runs whenever a snoop waits and a response credit is free.
+  // Releases of other lines go on beside it.
   assign lookup_waiting = queue_count != '0 && response_credits != '0;
-  assign lookup_active  = lookup_waiting && !pop_pending;
+  assign lookup_active  = lookup_waiting;
   assign lookup_bank    = queue_bank[0];
   assign lookup_set     = queue_set[0];
   assign lookup_tag     = queue_tag[0];
@@ -181,7 +183,19 @@ module wcb_snoop_responder
   assign hit_released  = hit && hit_state == STATE_RELEASED;
   assign forward_owned = hit_owned && hit_token && !bank_fill_pending[lookup_bank];
   assign wait_fill     = hit_owned && hit_token && bank_fill_pending[lookup_bank];
-  assign stall         = wait_fill || ((forward_owned || hit_released) && !data_credit_available);
+  // A line whose token is being passed in this cycle would show the stale
+  // token, so a snoop that hits it waits one cycle. The bank and set are
+  // compared from registers, and only the way after the match.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      pass_in_set[k] = pass_valid[k] && pass_entry[k][ENTRY_BITS:WAY_BITS] == {lookup_bank, lookup_set};
+    end
+  end
+
+  assign wait_token    = hit && ((pass_in_set[0] && pass_entry[0][WAY_BITS-1:0] == bank_way[lookup_bank])
+                                 || (pass_in_set[1] && pass_entry[1][WAY_BITS-1:0] == bank_way[lookup_bank]));
+  assign stall         = wait_fill || wait_token
+                         || ((forward_owned || hit_released) && !data_credit_available);
   assign done          = lookup_active && !stall;
 
   assign replay  = done && hit_owned && !hit_token;

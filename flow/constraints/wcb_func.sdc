@@ -37,9 +37,13 @@ set_clock_uncertainty -hold  8  [get_clocks clk_ctl_out]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAM has a typical view only, so it carries twice the derate.
+# The SRAM has a typical view only, so it carries twice the derate on its
+# delays, and its setup and hold checks at every input are raised by 10%
+# (50 ps to 55 ps). A cell-delay derate does not reach the checks.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_check -late  1.10 [get_lib_cells */fakeregfile_64x64]
 
 # ------------------------------------------------------------------------
 # Drivers and loads
