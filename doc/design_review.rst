@@ -276,9 +276,10 @@ twelve bench runs passed on the RTL and on both netlists.
        way.
      - medium
      - The bank is address bit 0, and the set is the next bits XORed with a fold of the
-       high bits by the vectors ``U16`` or ``U8``. Any window of 8 lines at 16 sets or 4
-       lines at 8 sets inside a stream's buffer, aligned or not, then puts at most four
-       lines in one set.
+       high bits by the vectors ``U16`` or ``U8``. With the group of sixteen buffers
+       starting at a multiple of sixteen times the spacing, any window of 8 lines at 16
+       sets or 4 lines at 8 sets inside a stream's buffer, aligned or not, then puts at
+       most four lines in one set.
      - enumeration of the fold over spacings of 2\ :sup:`2` to 2\ :sup:`22` lines and
        every window start (run), bench runs ``+test=workload`` and ``+test=random``
        (unaligned windows, rate reported)

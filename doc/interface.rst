@@ -211,7 +211,7 @@ per cycle per channel. The ``h2d_data`` credit of a fill is sampled by the host 
 third edge after the fill, whatever the state of the banks and the pipelines, and a core
 reset in that interval discards the fill and returns its credit with the full depth.
 Response entries free as fast as responses can arrive, so a host that sends a response
-in every cycle may never reach zero ``h2d_rsp`` credits. The host must send an ``h2d_``
+in every cycle never runs out of ``h2d_rsp`` credits. The host must send an ``h2d_``
 message only while it holds a credit for it. A message sent without a credit is not
 detected, and the block's behaviour is then not specified.
 
@@ -317,9 +317,10 @@ The bank, set and tag for each size are given in the next table.
 =================  ========  ==================  ===========
 
 Any run of consecutive fold vectors as long as the set is wide is linearly independent.
-Sixteen streams whose buffers are spaced by any power of two and written at the same
-offset therefore map one-to-one (16 sets) or two-to-one (8 sets) onto the sets of a
-bank. Any window of consecutive lines per stream inside its buffer, 8 lines at 16 sets
+Sixteen streams whose buffers are spaced by any power of two, written at the same
+offset and grouped from a multiple of sixteen times the spacing, therefore map one-to-one
+(16 sets) or two-to-one (8 sets) onto the sets of a bank. The group's start keeps the
+stream number in address bits of its own, so no carry from the base changes the fold. Any window of consecutive lines per stream inside its buffer, 8 lines at 16 sets
 or 4 lines at 8 sets, places at most four lines in one set of one bank, whether or not
 the window is aligned. The 2 MB spacing (32,768 lines) is one such case. The tag and the set together determine the address, which is sent on
 ``d2h_req_address``.
@@ -528,8 +529,8 @@ the elapsed cycles of a measured window divided by the full lines accepted in it
 window starts once the buffer has reached a steady state, at least two round trips after
 the first beat, and lasts at least 10,000 cycles. In the sustained workload sixteen
 streams take turns beat by beat, and each writes sequential lines of its own buffer. The
-buffers are spaced by a power of two and start at the same offset, and one run uses a
-spacing of 2 MB. The host model of section 6.5 gives enough credits that no channel
+buffers are spaced by a power of two and start at the same offset, the group of sixteen
+starts at a multiple of sixteen times the spacing, and one run uses a spacing of 2 MB. The host model of section 6.5 gives enough credits that no channel
 limits the rate, and sends no snoop in the window.
 
 The testbench prints the figures below, and each must meet its limit. S is the value of
@@ -730,15 +731,15 @@ that ``wst_ready`` falls and the whole west port holds until the condition ends.
 A host message that the state of its entry does not expect is ignored and captured in
 the ERROR register, if no earlier error is held. The codes are listed below.
 
-====  ===========================  ===========================================================  ==============
-code  name                         condition                                                    CQID
-====  ===========================  ===========================================================  ==============
-1     GO unexpected                GO for an entry that is not open with a RdOwn sent           of the message
-2     GO_WritePull unexpected      GO_WritePull for an entry with no ItoMWr or DirtyEvict sent  of the message
-3     fill unexpected              fill for an entry with no fill pending                       of the message
-4     reserved ``h2d_rsp`` opcode  ``h2d_rsp_opcode`` 2 or 3                                    of the message
-5     credit overflow              a ``d2h_`` credit pulse with the counter at 63               0
-====  ===========================  ===========================================================  ==============
+====  ===========================  =============================================================  ==============
+code  name                         condition                                                      CQID
+====  ===========================  =============================================================  ==============
+1     GO unexpected                GO for an entry that is not open with a RdOwn sent             of the message
+2     GO_WritePull unexpected      GO_WritePull for an entry that awaits no GO_WritePull          of the message
+3     fill unexpected              fill for an entry with no fill pending                         of the message
+4     reserved ``h2d_rsp`` opcode  ``h2d_rsp_opcode`` 2 or 3                                      of the message
+5     credit overflow              a ``d2h_`` credit pulse that would raise its counter above 63  0
+====  ===========================  =============================================================  ==============
 
 A fill for an entry that has returned to open after a replay is expected and dropped
 without an error.

@@ -439,8 +439,8 @@ elaborates at 16 sets, which is the other allowed size, and CONFIG reports the s
 that was built.
 
 These figures hold for sequential lines in each stream, with up to 16 streams
-interleaved. Take sixteen streams whose buffers are spaced by any power of two and
-written at the same offset. Any window of consecutive lines per stream inside its buffer
+interleaved. Take sixteen streams whose buffers are spaced by any power of two, written
+at the same offset and grouped from a multiple of sixteen times the spacing. Any window of consecutive lines per stream inside its buffer
 (8 lines at 16 sets, 4 lines at 8 sets), aligned or not, puts at most four lines in one
 set of one bank, which is the number of ways. This was computed by a short enumeration
 of the fold of the interface specification, section 5, over every window start and over
