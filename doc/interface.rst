@@ -479,9 +479,10 @@ STATUS[3] is therefore 0 ``clk_ctl`` cycles, and every read sent after the write
 returns the new value. This holds for a write of 0 and for a write of 1. A read accepted
 before edge 0 may return either value.
 
-During a core reset STATUS[3] reads 1, the reset value of the core's copy, and from edge 3
-after the release (section 9.3) it follows ENABLE again. After a control reset alone,
-ENABLE and STATUS[3] both read 1 from the first read.
+During a core reset alone the core's copy keeps following ENABLE, so STATUS[3] reads
+ENABLE and the west port stays closed after the release while ENABLE is 0. In a joint
+reset the copy is 1, which is ENABLE's reset value. After a control reset alone, ENABLE
+and STATUS[3] both read 1 from the first read.
 
 The counters are 32 bits wide, wrap at 2\ :sup:`32`, run on ``clk_core`` and are cleared
 only by ``rst_core_n``. Registers 0x020 to 0x048 read shadows of the counters, which a
@@ -624,12 +625,12 @@ accesses after each reset behave as listed below.
 ==============  ============================================================================================
 reset           first access after the release
 ==============  ============================================================================================
-``rst_core_n``  ``wst_ready`` and the first ``h2d_`` credit pulses are sampled 1 at a ``clk_core`` edge from
-                edge 4 to edge 8. The credits follow in consecutive cycles (4, 4 and 2). A beat held valid
+``rst_core_n``  With ENABLE at 1, ``wst_ready`` and the first ``h2d_`` credit pulses are sampled 1 at a
+                ``clk_core`` edge from edge 4 to edge 8. The credits follow in consecutive cycles (4, 4 and 2). A beat held valid
                 from edge 1 is accepted at the first edge at which ``wst_ready`` is 1 and allocates a new
                 line. The block holds no ``d2h_`` credits, and a snoop sent with the first credit gets
-                RspIHitI. The core's copy of ENABLE (STATUS[3]) is 1 and then follows the register
-                from edge 3 whenever the control domain is out of reset.
+                RspIHitI. The core's copy of ENABLE (STATUS[3]) follows the register through the
+                reset, so ``wst_ready`` stays 0 while ENABLE is 0.
 ``rst_ctl_n``   A request held valid from edge 1 is accepted at a ``clk_ctl`` edge from edge 3 to edge 5.
                 Registers read their reset values, except the counters, STATUS and ERROR, which come from
                 the core. ENABLE reads 1, and the core takes that value once the control domain is out
@@ -641,7 +642,7 @@ both            The core side behaves as for ``rst_core_n`` alone. The control s
 ==============  ============================================================================================
 
 During a core reset alone, the AXI4-Lite port stays usable. STATUS[0] reads 0, STATUS[3]
-reads 1, and a counter read after a SNAPSHOT write returns 0. The release order of the two pins after
+reads ENABLE, and a counter read after a SNAPSHOT write returns 0. The release order of the two pins after
 a joint reset is free.
 
 10 Requests that meet
@@ -681,7 +682,12 @@ that ``wst_ready`` falls and the whole west port holds until the condition ends.
        allocates a new line. Every beat that merged earlier is in the write-back data.
    * - release and snoop to one line in the same cycle
      - The snoop wins and sees the owned line holding its token, so it forwards the line.
-       No release is applied while a snoop waits at the head of the snoop queue.
+       A release is held only while the snoop at the head of the snoop queue is for its
+       own line.
+   * - release or write-back and a snoop to another line
+     - The release or write-back goes on beside the snoop. Snoops at any rate that the
+       credits allow hold no release, and hold a write-back only in the cycles in which a
+       snoop forwards data.
    * - beat to a line that another stream allocated
      - Waits at the ingress until that line retires.
    * - beat to a released or draining line

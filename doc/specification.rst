@@ -112,7 +112,8 @@ two-flop synchroniser on ``clk_core`` (``wcb_sync``) carries the fact that the c
 domain is in reset into the core, asserted and released on ``clk_core``. Only the
 AXI4-Lite ready and valid outputs are forced low without a clock, by the output of the
 control reset synchroniser. The core keeps its copy of the control settings while the
-control domain is in reset.
+control domain is in reset. A core reset alone loads the copy of ENABLE from ENABLE
+itself, so the west port stays closed through the reset while ENABLE is 0.
 
 The resets act as follows:
 
@@ -149,11 +150,12 @@ snoop responder      the queue count, the port flags, the ``d2h_rsp`` outputs an
                      output (0)
 egress               the read and data flags, the ``d2h_data`` outputs, the data credits and
                      port credit (0)
-order tracker        each entry's token, each stream's occupied bit and the pop flag (0)
+order tracker        each entry's token, each stream's occupied bit and both pop flags (0)
 counters             the event flags, the nine event counts, the snoop count (SNOOPS), their
                      shadows and LINES_IN_FLIGHT's count and shadow (0); the lines-idle flag
                      (1); the SNAPSHOT and error-clear samples (0); the core's copy of
-                     ENABLE (1); the first error (0)
+                     ENABLE (1 when the control domain is also in reset, otherwise ENABLE
+                     through its two-cycle delay); the first error (0)
 ===================  ========================================================================
 
 Tags, stream IDs, UQIDs, next pointers, list tails, queue entries and data are not reset: each is
@@ -254,8 +256,11 @@ the block they are kept by these mechanisms:
 7. A new line starts from an empty byte-valid mask, whatever the word of its way still
    holds, and the newest byte-valid write to a word replaces the word read from the SRAM.
 8. A snoop that must forward waits at the head of the snoop queue until a ``d2h_data``
-   credit is free, so its RspIFwdM never leaves before its data can follow. No release is
-   applied while a snoop waits at the head of the queue or looks up.
+   credit is free, so its RspIFwdM never leaves before its data can follow. A release is
+   held only while the snoop at the head of the queue is for its own line, and releases
+   of other lines are applied beside the lookup. The write-back read waits only in a
+   cycle in which a snoop forwards, so snoops at any rate that the credits allow delay a
+   release or a write-back by a bounded number of cycles.
 
 4.3 Beat and fill pipeline
 --------------------------
@@ -313,9 +318,11 @@ cycle  work
 
 The data read is taken at the end of cycle 3, after every beat that matched before the
 invalidation has written. The token passes to the next line of a stream one cycle after
-a release. While a token pass is pending the lookup moves to cycle 3, and the response
-and the data are sampled at edges 4 and 6, which are the limits. Otherwise each snoop path
-keeps one cycle of margin against its limit.
+a release or a forward. A snoop that hits the line taking the token in that cycle would
+see the stale token, so it waits one cycle. Its lookup then moves to cycle 3, and the
+response and the data are sampled at edges 4 and 6, which are the limits. Every other
+snoop path keeps one cycle of margin against its limit. A release and a forward can
+pop two streams in one cycle, and the order tracker takes both.
 
 A snoop that waits at the head of the queue, for a fill or for a ``d2h_rsp`` or
 ``d2h_data`` credit, holds every later snoop. Host responses are still applied meanwhile,
@@ -394,8 +401,6 @@ follows the RTL:
 - The models select any request or release that is ready, in any order. The RTL sends
   ownership requests (RdOwn and ItoMWr) before DirtyEvicts on ``d2h_req``, the lowest
   CQID first in each class, and releases and writes back the lowest entry first.
-- The pipeline model holds back a release only for a snoop to its own line. The RTL
-  applies no release while a snoop waits at the head of the queue or looks up.
 
 5 Sizing and budgets
 ====================
