@@ -16,9 +16,6 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/handoff.mk
-include eco/eco.mk
-include eco/eco2.mk
-include eco/eco3.mk
 
 all: place
 
@@ -60,48 +57,20 @@ ci-floorplan: check-floorplan
 # ------------------------------------------------------------------------
 .PHONY: signoff signoff-release
 
-# Every level in turn: the release database, then ECO 1 on it, ECO 2 on
-# ECO 1 and ECO 3 on ECO 2. Each level's views and sign-off run beside the
-# next level's stages, which only read its final database, and its log is
-# printed when it ends.
-# The levels' own checks never overlap, although each writes its scratch files
-# under its own level's folder, and the stamps that two levels check at once are
-# written through files of their own.
-SIGNOFF_LOGS         := $(BUILD)/signoff-logs
-SIGNOFF_SIDE_THREADS := 6
-
+# The flow to the final database, then the views, the command, the own checks
+# with their bad inputs and the hand-off reports. The own checks run beside
+# the command, since neither reads the other.
 signoff: sram-view
-	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: release stages from $$(date -u +%T)"
+	@echo "signoff: stages from $$(date -u +%T)"
 	$(MAKE) final
-	@echo "signoff: release views and sign-off beside ECO 1 stages from $$(date -u +%T)"
-	status=0; \
-	$(MAKE) signoff-release THREADS=$(SIGNOFF_SIDE_THREADS) > $(SIGNOFF_LOGS)/release.log 2>&1 & side=$$!; \
-	$(MAKE) eco1-final || status=1; \
-	wait $$side || status=1; \
-	cat $(SIGNOFF_LOGS)/release.log; \
-	echo "signoff: ECO 1 views and sign-off beside ECO 2 stages from $$(date -u +%T)"; \
-	$(MAKE) eco-signoff THREADS=$(SIGNOFF_SIDE_THREADS) > $(SIGNOFF_LOGS)/eco1.log 2>&1 & side=$$!; \
-	$(MAKE) eco2-final || status=1; \
-	wait $$side || status=1; \
-	cat $(SIGNOFF_LOGS)/eco1.log; \
-	echo "signoff: ECO 2 views and sign-off beside ECO 3 stages from $$(date -u +%T)"; \
-	$(MAKE) eco2-signoff THREADS=$(SIGNOFF_SIDE_THREADS) > $(SIGNOFF_LOGS)/eco2.log 2>&1 & side=$$!; \
-	$(MAKE) eco3-synth eco3-final || status=1; \
-	wait $$side || status=1; \
-	cat $(SIGNOFF_LOGS)/eco2.log; \
-	echo "signoff: ECO 3 views and sign-off from $$(date -u +%T)"; \
-	$(MAKE) eco3-signoff || status=1; \
-	echo "signoff: done at $$(date -u +%T)"; \
-	exit $$status
+	@echo "signoff: views, sign-off, own checks and hand-off from $$(date -u +%T)"
+	$(MAKE) signoff-release
+	@echo "signoff: done at $$(date -u +%T)"
 
-# The release level alone: the own checks run beside the command, since
-# neither reads the other, and the hand-off reports and views check
-# (scripts/handoff.mk) come last.
 signoff-release: final views sram-view
 	@mkdir -p $(BUILD)/checks
 	status=0; \
-	$(MAKE) -k checks > $(BUILD)/checks/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -k checks check-bad-inputs sram-view-bad-input > $(BUILD)/checks/checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/wcb || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/checks/checks.log; \

@@ -21,12 +21,14 @@ CHECK_OUT              := build/checks
 CHECK_OPENROAD         := openroad -threads 4 -no_init -no_splash -exit
 
 .PHONY: checks check-clocks check-hold check-vt check-outline check-four-state check-scan check-bad-inputs \
-        check-held-wires check-held-wires-bad-input
+        check-held-wires check-held-wires-bad-input snoops-wrap snoops-wrap-bad-input status3-source \
+        status3-source-bad-input
 
 # The held-wire check belongs to the ECO that holds wires (ECO_REROUTE = 0).
 CHECK_HELD_TARGETS     = $(if $(filter 0,$(ECO_REROUTE)),check-held-wires check-held-wires-bad-input)
 
-checks: check-clocks check-hold check-vt check-outline check-four-state check-scan $(CHECK_HELD_TARGETS)
+checks: check-clocks check-hold check-vt check-outline check-four-state check-scan snoops-wrap status3-source \
+        $(CHECK_HELD_TARGETS)
 
 # ----------------------------------------------------------------------------
 # Checks on the final design
@@ -98,6 +100,7 @@ check-bad-inputs:
 	$(call check_must_fail,four_state_reset_sync_stuck,scripts/four_state.sh tests/cases/four_state_reset_sync_stuck.sv)
 	$(call check_must_fail,scan_small_cut,scripts/scan_shift.sh tests/cases/scan_small_cut.v \
 	    tests/cases/scan_small_chains.tsv)
+	$(MAKE) snoops-wrap-bad-input status3-source-bad-input
 
 # The held-wire check needs the ECO's DEFs: the bad input moves the last held
 # rectangle by 0.5 um.
@@ -108,3 +111,35 @@ check-held-wires-bad-input:
 	    $(CHECK_HELD_DIR)/special.def $(CHECK_OUT)/bad/held_wires_special.def
 	$(call check_must_fail,held_wires_moved,$(PYTHON_EXE) scripts/held_wires.py $(CHECK_HELD_DIR)/routed.def \
 	    $(CHECK_OUT)/bad/held_wires_special.def $(CHECK_HELD_DIR)/held.txt $(CHECK_TECH_LEF))
+
+# ----------------------------------------------------------------------------
+# RTL checks outside the command
+# ----------------------------------------------------------------------------
+# The run +test=snoops_wrap deposits a count near 2^32 into
+# u_counters.snoop_count, so it builds with SNOOPS_DEPOSIT defined, outside
+# the command's bench. Bit 31 stuck at 0 passes every sign-off run and must
+# fail this one.
+snoops-wrap:
+	scripts/snoops_wrap.sh design.json $(CHECK_OUT)/snoops_wrap/clean
+
+snoops-wrap-bad-input:
+	rm -rf $(CHECK_OUT)/snoops_wrap/bad && mkdir -p $(CHECK_OUT)/snoops_wrap/bad
+	cp -r rtl $(CHECK_OUT)/snoops_wrap/bad/rtl
+	patch -s --no-backup-if-mismatch $(CHECK_OUT)/snoops_wrap/bad/rtl/wcb_counters.sv tests/cases/snoops_bit31_stuck.patch
+	$(call check_must_fail,snoops_bit31_stuck,scripts/snoops_wrap.sh design.json \
+	    $(CHECK_OUT)/snoops_wrap/bad/bench $(CHECK_OUT)/snoops_wrap/bad/rtl)
+
+# STATUS[3]'s source against the west port's gate, in the registers and
+# resets runs. In the zero-delay simulation a copy one clk_core cycle late
+# still meets the bench's bound, so a monitor bound into the RTL compares the
+# two mid-cycle. The bad input is that planted fault.
+status3-source:
+	scripts/status3_source.sh design.json $(CHECK_OUT)/status3_source/clean
+
+status3-source-bad-input:
+	rm -rf $(CHECK_OUT)/status3_source/bad && mkdir -p $(CHECK_OUT)/status3_source/bad
+	cp -r rtl $(CHECK_OUT)/status3_source/bad/rtl
+	patch -s --no-backup-if-mismatch $(CHECK_OUT)/status3_source/bad/rtl/wcb.sv \
+	    tests/cases/faults/status3_copy_one_cycle_late.patch
+	$(call check_must_fail,status3_copy_one_cycle_late,scripts/status3_source.sh design.json \
+	    $(CHECK_OUT)/status3_source/bad/bench $(CHECK_OUT)/status3_source/bad/rtl)

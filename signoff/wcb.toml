@@ -81,3 +81,55 @@ fails = "bench"
 patch = "tests/cases/faults/control_reset_into_core_unsynchronised.patch"
 build = "bash tests/cases/faults/netlist_db.sh"
 fails = "crossings:unlisted/func"
+
+# ------------------------------------------------------------------------
+# Faults of the counters and STATUS[3]
+# ------------------------------------------------------------------------
+# A snoop sampled in the cycle after another is lost. The random runs and
+# the copy-edge sweep send snoops back to back.
+[[fault]]
+patch = "tests/cases/faults/snoops_count_rising_edge.patch"
+fails = "bench"
+
+# The counter wraps at 1,024. Only the carries of the registers run count
+# that many snoops.
+[[fault]]
+patch = "tests/cases/faults/snoops_count_ten_bits.patch"
+fails = "bench"
+
+# The shadow of SNOOPS takes the hit count at a SNAPSHOT write.
+[[fault]]
+patch = "tests/cases/faults/snoops_shadow_from_hits.patch"
+fails = "bench"
+
+# STATUS[3] two clk_ctl cycles late. Polling after the write response
+# passes; the probe reads at edges 0 and 1 fail.
+[[fault]]
+patch = "tests/cases/faults/status3_through_ctl_synchroniser.patch"
+fails = "bench"
+
+# tests/cases/faults/status3_reads_control_enable.patch is not listed. Now
+# that a core reset alone keeps the core's copy following ENABLE, the two
+# differ only inside a joint reset, where no register can be read, so the
+# change cannot be seen at the ports. The copy one clk_core cycle late
+# (status3_copy_one_cycle_late.patch) passes the zero-delay bench and is the
+# bad input of make status3-source.
+
+# ------------------------------------------------------------------------
+# Faults of the write path under snoops and of the core's copy of ENABLE
+# ------------------------------------------------------------------------
+[[fault]]
+patch = "tests/cases/faults/core_enable_set_by_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/release_held_by_any_snoop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/writeback_held_by_any_lookup.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/snoop_ignores_token_pass.patch"
+fails = "bench"

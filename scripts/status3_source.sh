@@ -3,13 +3,13 @@
 # status3_source.sh    STATUS[3] source monitor on the bench's ENABLE runs
 # ----------------------------------------------------------------------------
 set -uo pipefail
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 
 name=status3_source
 design=${1:-}
 work=${2:-}
 replacements=${3:-}
-monitor=eco/status3_source_monitor.sv
+monitor=tb/status3_source_monitor.sv
 runs=(registers resets)
 jobs=${STATUS3_JOBS:-4}
 seconds=${STATUS3_SECONDS:-120}

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# snoops_wrap.sh    The bench's SNOOPS wrap run on the patched RTL
+# snoops_wrap.sh    The bench's SNOOPS wrap run on the RTL
 # ----------------------------------------------------------------------------
 set -uo pipefail
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 
 name=snoops_wrap
 design=${1:-}
