@@ -14,6 +14,12 @@ field of ID steps to 0x02 (ID reads 0x5743_4202). No port, latency or throughput
 The change is made on the released routed database, not by a new run of the flow. The frozen RTL, bench and flow
 scripts stay as they are, so ``make signoff`` still rebuilds the release.
 
+Release 1.6 replaces the ECO chain by a new run of the flow on RTL that holds ECO 1's and
+ECO 3's changes. The patches below are part of ``rtl/``, ``tb/``, ``model/`` and
+``tests/cases/`` from then on, so they no longer apply, and the Makefile no longer
+includes the ECOs' targets. The files stay in this folder as the record of releases 1.3
+to 1.5, whose stages run at commit c2e3e81 (tag v1.5).
+
 2 Files
 -------
 
@@ -39,7 +45,8 @@ file                          contents
 ``scripts/eco_bounds.tcl``    cells of the release's cones of the changed inputs, the bound on the cells removed
 ``scripts/frozen_table.py``   the ``[frozen]`` table of the sign-off configuration from the edit's cell lists
 ``scripts/eco_picture.tcl``   picture of the new cells on the die
-``scripts/snoops_wrap.sh``    the build and run of ``+test=snoops_wrap`` on the patched RTL, with the deposit
+``scripts/snoops_wrap.sh``    the build and run of ``+test=snoops_wrap`` with the deposit, now in the project's
+                              ``scripts`` folder
 ============================  ==========================================================================================
 
 3 Stages

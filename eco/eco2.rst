@@ -13,6 +13,10 @@ dont_touch. A spare flop has its clock, scan enable, scan input and data tied lo
 on neither the clock tree nor a scan chain. No port, register, latency or throughput
 changes, and the logic is ECO 1's.
 
+Release 1.6 replaces the ECO chain by a new run of the flow, which places no spare cells.
+This ECO's stages run at commit c2e3e81 (tag v1.5), where the Makefile includes
+``eco2.mk``.
+
 The modules' mix, count and grid are derived in the run record (Villarrica-WCB runs, ECO 2,
 section 1).
 

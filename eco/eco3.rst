@@ -9,6 +9,11 @@ ID to 0x03 (0x5743_4203). It is built in metal and via layers alone on ECO 2's f
 database, from spare cells of ECO 2, by changing connections. No cell is added, removed,
 moved or resized, and the fill stays. No port, latency or throughput changes.
 
+Release 1.6 replaces the ECO chain by a new run of the flow on RTL that holds this change.
+This ECO's stages run at commit c2e3e81 (tag v1.5), where the Makefile includes
+``eco3.mk``. The STATUS[3] source check and its monitor are now ``make status3-source``,
+``scripts/status3_source.sh`` and ``tb/status3_source_monitor.sv``.
+
 Synthesis of the patched RTL changes the next-state functions of two registers,
 ``u_control.read_data[3]`` and ``u_control.read_data[0]``, and adds none. Each new function
 is the old one with one more term:
@@ -69,7 +74,7 @@ other than M1 to M6 and V1 to V5 changed. ``make eco3-masks-bad-input`` must see
 a copy of ECO 3's GDS with one box on M7.
 
 ``make eco3-source`` builds the patched RTL and bench with a monitor bound into ``wcb``
-(``eco/status3_source_monitor.sv``). At every falling edge of the core clock after the
+(``tb/status3_source_monitor.sv``). At every falling edge of the core clock after the
 first core reset, it compares the copy of ENABLE that the control registers read for
 STATUS[3] with the copy that gates the west port, and it counts the changes of the latter.
 The registers and resets runs must each pass, see at least one change and no difference.
