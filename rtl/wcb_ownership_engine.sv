@@ -30,7 +30,8 @@ module wcb_ownership_engine
   input  logic                                  snoop_waiting,
   input  logic                                  snoop_bank,
   input  logic [SET_BITS-1:0]                   snoop_set,
-  input  logic [TAG_BITS-1:0]                   snoop_tag,
+  input  logic [BANKS-1:0]                      snoop_match,
+  input  logic [BANKS-1:0][WAY_BITS-1:0]        snoop_way,
   input  logic                                  snoop_forward,
   input  logic                                  data_credit_available,
 
@@ -256,7 +257,8 @@ module wcb_ownership_engine
 
   assign release_snooped = snoop_waiting
                            && release_picked_entry[ENTRY_BITS:WAY_BITS] == {snoop_bank, snoop_set}
-                           && entry_tag[release_picked_entry] == snoop_tag;
+                           && snoop_match[snoop_bank]
+                           && snoop_way[snoop_bank] == release_picked_entry[WAY_BITS-1:0];
   assign release_fire   = !release_snooped && |(release_decode & release_candidate);
   assign release_select = release_decode & {ENTRIES{release_fire}};
   assign release_valid  = release_fire;
