@@ -317,13 +317,14 @@ The bank, set and tag for each size are given in the next table.
 =================  ========  ==================  ===========
 
 Any run of consecutive fold vectors as long as the set is wide is linearly independent.
-Sixteen streams whose buffers are spaced by any power of two, written at the same
-offset and grouped from a multiple of sixteen times the spacing, therefore map one-to-one
-(16 sets) or two-to-one (8 sets) onto the sets of a bank. The group's start keeps the
-stream number in address bits of its own, so no carry from the base changes the fold. Any window of consecutive lines per stream inside its buffer, 8 lines at 16 sets
-or 4 lines at 8 sets, places at most four lines in one set of one bank, whether or not
-the window is aligned. The 2 MB spacing (32,768 lines) is one such case. The tag and the set together determine the address, which is sent on
-``d2h_req_address``.
+Sixteen streams whose buffers are spaced by any power of two, written at the same offset
+and grouped from a multiple of sixteen times the spacing, therefore map one-to-one (16
+sets) or two-to-one (8 sets) onto the sets of a bank. The group's start keeps the stream
+number in address bits of its own, so no carry from the base changes the fold. Any window
+of consecutive lines per stream inside its buffer, 8 lines at 16 sets or 4 lines at 8
+sets, places at most four lines in one set of one bank, whether or not the window is
+aligned. The 2 MB spacing (32,768 lines) is one such case. The tag and the set together
+determine the address, which is sent on ``d2h_req_address``.
 
 The CQID names the entry that holds a line. Its layout is given in the next table.
 
@@ -531,8 +532,9 @@ window starts once the buffer has reached a steady state, at least two round tri
 the first beat, and lasts at least 10,000 cycles. In the sustained workload sixteen
 streams take turns beat by beat, and each writes sequential lines of its own buffer. The
 buffers are spaced by a power of two and start at the same offset, the group of sixteen
-starts at a multiple of sixteen times the spacing, and one run uses a spacing of 2 MB. The host model of section 6.5 gives enough credits that no channel
-limits the rate, and sends no snoop in the window.
+starts at a multiple of sixteen times the spacing, and one run uses a spacing of 2 MB. The
+host model of section 6.5 gives enough credits that no channel limits the rate, and sends
+no snoop in the window.
 
 The testbench prints the figures below, and each must meet its limit. S is the value of
 ``SETS_PER_BANK``.
@@ -626,11 +628,11 @@ accesses after each reset behave as listed below.
 reset           first access after the release
 ==============  ============================================================================================
 ``rst_core_n``  With ENABLE at 1, ``wst_ready`` and the first ``h2d_`` credit pulses are sampled 1 at a
-                ``clk_core`` edge from edge 4 to edge 8. The credits follow in consecutive cycles (4, 4 and 2). A beat held valid
-                from edge 1 is accepted at the first edge at which ``wst_ready`` is 1 and allocates a new
-                line. The block holds no ``d2h_`` credits, and a snoop sent with the first credit gets
-                RspIHitI. The core's copy of ENABLE (STATUS[3]) follows the register through the
-                reset, so ``wst_ready`` stays 0 while ENABLE is 0.
+                ``clk_core`` edge from edge 4 to edge 8. The credits follow in consecutive cycles (4, 4 and
+                2). A beat held valid from edge 1 is accepted at the first edge at which ``wst_ready`` is 1
+                and allocates a new line. The block holds no ``d2h_`` credits, and a snoop sent with the
+                first credit gets RspIHitI. The core's copy of ENABLE (STATUS[3]) follows the register
+                through the reset, so ``wst_ready`` stays 0 while ENABLE is 0.
 ``rst_ctl_n``   A request held valid from edge 1 is accepted at a ``clk_ctl`` edge from edge 3 to edge 5.
                 Registers read their reset values, except the counters, STATUS and ERROR, which come from
                 the core. ENABLE reads 1, and the core takes that value once the control domain is out
@@ -642,8 +644,8 @@ both            The core side behaves as for ``rst_core_n`` alone. The control s
 ==============  ============================================================================================
 
 During a core reset alone, the AXI4-Lite port stays usable. STATUS[0] reads 0, STATUS[3]
-reads ENABLE, and a counter read after a SNAPSHOT write returns 0. The release order of the two pins after
-a joint reset is free.
+reads ENABLE, and a counter read after a SNAPSHOT write returns 0. The release order of
+the two pins after a joint reset is free.
 
 10 Requests that meet
 =====================

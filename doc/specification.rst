@@ -443,15 +443,16 @@ alone was 42% above that figure at 16 sets and 4% above it at 8 sets. The RTL st
 elaborates at 16 sets, which is the other allowed size, and CONFIG reports the size
 that was built.
 
-These figures hold for sequential lines in each stream, with up to 16 streams
-interleaved. Take sixteen streams whose buffers are spaced by any power of two, written
-at the same offset and grouped from a multiple of sixteen times the spacing. Any window of consecutive lines per stream inside its buffer
-(8 lines at 16 sets, 4 lines at 8 sets), aligned or not, puts at most four lines in one
-set of one bank, which is the number of ways. This was computed by a short enumeration
-of the fold of the interface specification, section 5, over every window start and over
-spacings from 2\ :sup:`2` to 2\ :sup:`22` lines (at 16 sets from 2\ :sup:`3`, because an
-8-line window does not fit a 4-line buffer). Random addresses can fill single sets and stall
-the ingress, so their rate is measured and reported, not bound.
+These figures hold for sequential lines in each stream, with up to 16 streams interleaved.
+Take sixteen streams whose buffers are spaced by any power of two, written at the same
+offset and grouped from a multiple of sixteen times the spacing. Any window of consecutive
+lines per stream inside its buffer (8 lines at 16 sets, 4 lines at 8 sets), aligned or
+not, puts at most four lines in one set of one bank, which is the number of ways. This was
+computed by a short enumeration of the fold of the interface specification, section 5,
+over every window start and over spacings from 2\ :sup:`2` to 2\ :sup:`22` lines (at 16
+sets from 2\ :sup:`3`, because an 8-line window does not fit a 4-line buffer). Random
+addresses can fill single sets and stall the ingress, so their rate is measured and
+reported, not bound.
 
 5.2 Area and outline
 --------------------
