@@ -120,6 +120,7 @@ module wcb_ownership_engine
   logic                       release_fire;
 
   // Write-back
+  logic [ENTRIES-1:0]         send_lowest;
   logic [ENTRIES-1:0]         send_onehot;
   logic [ENTRY_BITS:0]        send_index;
 
@@ -272,15 +273,15 @@ module wcb_ownership_engine
   // one cycle earlier, so every beat merged before the release has written.
   // Forwarded data goes first, so the write-back waits only in a cycle in
   // which a snoop forwards; a snoop that answers RspIHitI does not stop it.
-  always_comb begin
-    logic [ENTRIES-1:0] lowest;
-    lowest = ENTRIES'(lowest_request(128'(send_candidate)));
-    send_onehot = (snoop_forward || !data_credit_available) ? '0 : lowest;
-  end
+  // The forward is known late, so it gates only the retirement and the valid.
+  // The egress takes the forward's entry and UQID in that cycle, so the
+  // write-back's fields are formed without it.
+  assign send_lowest = data_credit_available ? ENTRIES'(lowest_request(128'(send_candidate))) : '0;
+  assign send_onehot = snoop_forward ? '0 : send_lowest;
 
   assign send_select = send_onehot;
   assign send_valid  = |send_onehot;
-  assign send_index  = (ENTRY_BITS + 1)'(onehot_index(128'(send_onehot)));
+  assign send_index  = (ENTRY_BITS + 1)'(onehot_index(128'(send_lowest)));
   assign send_bank   = send_index[ENTRY_BITS];
   assign send_entry  = send_index[ENTRY_BITS-1:0];
 
@@ -288,8 +289,8 @@ module wcb_ownership_engine
     send_uqid  = '0;
     send_bogus = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      send_uqid  = send_uqid | (entry_uqid[e] & {UQID_BITS{send_onehot[e]}});
-      send_bogus = send_bogus | (entry_drain[e] & send_onehot[e]);
+      send_uqid  = send_uqid | (entry_uqid[e] & {UQID_BITS{send_lowest[e]}});
+      send_bogus = send_bogus | (entry_drain[e] & send_lowest[e]);
     end
   end
 
