@@ -71,7 +71,10 @@
       "+test=resets",
       "+test=random",
       "+test=random +seed=2 +round_trip=40",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=enable_reset",
+      "+test=snoop_releases",
+      "+test=snoop_writeback"
     ]
   },
   "spec": "doc/specification.rst",

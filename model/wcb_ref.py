@@ -187,14 +187,13 @@ class Simulation:
         self.anchored = [s for s in traffic.snoops if s.anchor]
         self.snoop_wait = set()
         self.pull_wait = set()
-        self.forward_read = None
+        self.forward_reads = []
         self.fill_in_m = None
         self.problems = []
         self.allocations = {}
         self.delays = dict(traffic.delays)
         self.cycle = 0
         self.release_pick = None
-        self.pop_cycle = -2
         self.pass_cycle = {}
 
     # ------------------------------------------------------------------
@@ -231,7 +230,6 @@ class Simulation:
         entry = self.entries[key]
         self.order[entry.stream].remove(key)
         self.pass_cycle[entry.stream] = self.cycle
-        self.pop_cycle = self.cycle
         self.release_order.setdefault(entry.stream, []).append(entry.address)
 
     def retire(self, key):
@@ -253,33 +251,42 @@ class Simulation:
 
     def step(self, cycle):
         self.cycle = cycle
-        # a snoop does not look up while a token pass is pending
-        pop_pending = self.pop_cycle == cycle - 1
         snoop_line = self.snoop_queue[0][0] if self.snoop_queue and \
             self.snoop_queue[0][1] <= cycle - self.snoop_delay else None
         snoop_key = self.way_of(snoop_line) if snoop_line is not None else None
         waiting = snoop_key is not None and self.entries[snoop_key].state == "owned" and \
             self.entries[snoop_key].kind == "RdOwn" and not self.entries[snoop_key].filled and \
             self.token_holder(snoop_key)
-        # Release: the lowest ready line is picked one cycle ahead and released
-        # in the next cycle if it is still ready. No release is applied while a
-        # snoop waits at the head of the queue or looks up, whatever line it is
-        # for (specification, section 4.5). A snoop is at the head from its
-        # nominal lookup cycle, also in the runs that delay its lookup.
-        snoop_at_head = bool(self.snoop_queue) and self.snoop_queue[0][1] <= cycle
+
+        # A snoop that hits the line taking its stream's token in this cycle
+        # waits one cycle, because the token it would read is stale.
+        token_taker = snoop_key is not None and any(
+            self.pass_cycle.get(stream) == cycle - 1 and queue and queue[0] == snoop_key
+            for stream, queue in self.order.items())
+
+        # The lowest ready line is picked one cycle ahead and released in the
+        # next cycle if it is still ready. Only the snoop at the head of the
+        # queue for that same line holds it back, from the snoop's nominal
+        # lookup cycle, also in the runs that delay the lookup.
+        head_line = self.snoop_queue[0][0] if self.snoop_queue and self.snoop_queue[0][1] <= cycle else None
         candidates = sorted(key for key, e in self.entries.items()
                             if e.state == "owned" and self.token_holder(key)
                             and (e.kind == "ItoMWr" or e.fill_taken))
-        releasing = [self.release_pick] if self.release_pick in candidates and not snoop_at_head else []
-        ready = [key for key in candidates if snoop_at_head or key != self.release_pick]
+        releasing = [self.release_pick] if self.release_pick in candidates and \
+            self.entries[self.release_pick].address != head_line else []
+        ready = [key for key in candidates if key != self.release_pick]
         self.release_pick = ready[0] if ready else None
 
-        # O: one request per cycle, lowest CQID first
+        # O: one request per cycle, lowest CQID first. A DirtyEvict is picked
+        # in M from the registered released state, so O sends it two cycles
+        # after the release, and a snoop in the cycle between forwards the
+        # line before any DirtyEvict counts as sent.
         pick = None
         for key in sorted(self.entries):
             e = self.entries[key]
             if (e.state == "open" and not e.sent and not e.fill_pending and e.ready_cycle <= cycle) or \
-               (e.state == "released" and e.kind == "RdOwn" and not e.evict_sent):
+               (e.state == "released" and e.kind == "RdOwn" and not e.evict_sent and
+                e.release_cycle + 2 + self.request_delay <= cycle):
                 pick = key
                 break
         if pick is not None:
@@ -296,7 +303,7 @@ class Simulation:
             self.host_events.append((cycle + 1, "request", opcode, pick, e.address))
 
         # snoop lookup
-        if snoop_line is not None and not waiting and not pop_pending:
+        if snoop_line is not None and not waiting and not token_taker:
             self.snoop_queue.pop(0)
             self.host_events.append((cycle + 1, "response", None, None, snoop_line))
             forwarded = False
@@ -305,7 +312,7 @@ class Simulation:
                 e = self.entries[snoop_key]
                 if e.state == "owned" and self.token_holder(snoop_key):
                     self.leave_order(snoop_key)
-                    self.forward_read = (cycle, list(e.data), e.address)
+                    self.forward_reads.append((cycle, list(e.data), e.address))
                     forwarded = True
                     self.counters["snoop_forwards"] += 1
                     self.retire(snoop_key)
@@ -313,7 +320,7 @@ class Simulation:
                     e.state, e.sent, e.filled, e.fill_taken, e.kind = "open", False, False, False, ""
                     self.counters["replays"] += 1
                 elif e.state == "released":
-                    self.forward_read = (cycle, list(e.data), e.address)
+                    self.forward_reads.append((cycle, list(e.data), e.address))
                     forwarded = True
                     self.counters["snoop_forwards"] += 1
                     if e.evict_sent or pick == snoop_key:
@@ -410,12 +417,12 @@ class Simulation:
 
         self.fill_in_m = next_fill
 
-        # d2h_data, snoop data first
-        if self.forward_read is not None and self.forward_read[0] < cycle:
-            _, data, address = self.forward_read
+        # d2h_data, snoop data first. Forwards of two streams can look up in
+        # consecutive cycles, so their reads queue.
+        if self.forward_reads and self.forward_reads[0][0] < cycle:
+            _, data, address = self.forward_reads.pop(0)
             self.memory[address] = data
             self.snoop_wait.discard(address)
-            self.forward_read = None
         else:
             for key, e in sorted(self.entries.items()):
                 if e.state == "released" and e.read_pending and e.release_cycle < cycle:
@@ -480,7 +487,7 @@ class Simulation:
     def idle(self):
         return not (self.entries or self.pending_beats or self.head or self.snoop_port or
                     self.snoop_queue or self.fill_queue or self.reply_port or self.host_events or
-                    self.host_snoops or self.forward_read or self.fill_in_m)
+                    self.host_snoops or self.forward_reads or self.fill_in_m)
 
     def run(self, limit=200000):
         cycle = 0

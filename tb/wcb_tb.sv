@@ -233,6 +233,15 @@ module wcb_tb;
   // ENABLE as last written
   bit        enable_written    = 1;
 
+  // first core edge at which a taken ENABLE of 0 must hold wst_ready at 0, or -1
+  longint    enable_closed_edge = -1;
+
+  // snoop stream and snoop latency limits
+  bit [29:0] stream_snoop_line [2] = '{30'h3f00_0000, 30'h3f00_0001};
+  int        stream_snoop_next  = 0;
+  bit        snoop_limit_check  = 0;
+  int        snoop_response_max = 0;
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -655,6 +664,12 @@ module wcb_tb;
     snoop.response_edge = e;
     snoop.forward       = opcode;
     if (measure_latency && e - snoop.edge_sent > latency_response) latency_response = int'(e - snoop.edge_sent);
+    if (snoop_limit_check) begin
+      if (e - snoop.edge_sent > snoop_response_max) snoop_response_max = int'(e - snoop.edge_sent);
+      if (e - snoop.edge_sent > 4)
+        fail($sformatf("snoop %h to line %h answered %0d cycles after it was sampled, limit 4", uqid, snoop.address,
+                       e - snoop.edge_sent));
+    end
 
     if (opcode == OPCODE_RSPIHITI) begin
       if (snoop.data_seen) fail($sformatf("RspIHitI for snoop %h after its forwarded data", uqid));
@@ -733,6 +748,8 @@ module wcb_tb;
       snoop.data_edge = e;
       if (snoop.response_seen) line_of(snoop.address).forwards_open--;
       if (measure_latency && e - snoop.edge_sent > latency_data) latency_data = int'(e - snoop.edge_sent);
+      if (snoop_limit_check && e - snoop.edge_sent > 6)
+        fail($sformatf("forwarded data of snoop %h %0d cycles after it was sampled, limit 6", uqid, e - snoop.edge_sent));
       line = line_of(snoop.address);
       if (!bogus) write_line(line, payload, "forwarded");
       complete_snoop(snoop);
@@ -1117,7 +1134,11 @@ module wcb_tb;
       if (axi_is_write && s_bvalid) begin
         if (s_bresp != 0) fail("write response is not OKAY");
         axi_response_edge = ctl_edges_since_release;
-        if (axi_address[11:2] == REG_ENABLE[11:2]) enable_written = axi_wdata[0];
+        if (axi_address[11:2] == REG_ENABLE[11:2]) begin
+          enable_written = axi_wdata[0];
+          if (axi_wdata[0]) enable_closed_edge = -1;
+          else if (enable_closed_edge < 0) enable_closed_edge = edge_count + 8;
+        end
         axi_state = 0;
         axi_done  = 1;
       end else if (!axi_is_write && s_rvalid && s_rready) begin
@@ -1308,6 +1329,10 @@ module wcb_tb;
     if (checks_enabled) begin
       port_checks();
       clock_checks();
+      if (s_wst_ready && enable_closed_edge >= 0 && e >= enable_closed_edge)
+        fail($sformatf("wst_ready is 1 while ENABLE is 0 (written 0, taken by edge %0d)%0s", enable_closed_edge,
+                       (core_release_edge > 0 && e - core_release_edge < 12) ?
+                       $sformatf(", at edge %0d after a core reset", e - core_release_edge + 1) : ""));
       if (release_tracking) release_checks(e);
     end
     if (release_tracking && e - core_release_edge >= 12) release_tracking = 0;
@@ -1346,6 +1371,7 @@ module wcb_tb;
       if (checks_enabled) ctl_reset_counted = 1;
       ctl_edges_since_release = 0;
       enable_written = 1;
+      enable_closed_edge = -1;
     end
     if (s_clk_ctl === 1'b0 && clk_ctl_out === 1'b1) axi_edge();
     if (!rst_ctl_n && previous_rst_ctl_n && axi_state != 0) begin
@@ -3237,12 +3263,12 @@ module wcb_tb;
     axi_read(REG_STATUS, value);
     if (axi_aborted || axi_accept_core_edge <= start)
       fail({what, ": read during the reset not accepted while the pin was low"});
-    else if (value[3] != 1 || value[0] != 0 || value[31:4] != 0)
+    else if (value[3] != 0 || value[0] != 0 || value[31:4] != 0)
       fail($sformatf("%s: STATUS reads %h during the reset", what, value));
     while (edge_count < start + 8) @(ticked);
 
-    // Edge 1 is the first edge that samples the pin high. A read accepted after edge 3
-    // must give ENABLE's 0 again, and one accepted at edges 1 to 3 may give either value.
+    // Edge 1 is the first edge that samples the pin high. The copy keeps ENABLE's 0
+    // through the reset, so every read after the release gives 0 at STATUS[3].
     wait_phase(phase);
     rst_core_n   = 1;
     release_edge = edge_count + 1;
@@ -3250,7 +3276,7 @@ module wcb_tb;
     axi_read(REG_STATUS, value);
     accepted = int'(axi_accept_core_edge - release_edge + 1);
     if (axi_aborted) fail({what, ": read after the release aborted"});
-    else if (value[31:4] != 0 || (accepted > 3 && value[3] != 0))
+    else if (value[31:4] != 0 || value[3] != 0)
       fail($sformatf("%s: STATUS reads %h, accepted at edge %0d after the release", what, value, accepted));
     cycles(16);
   endtask
@@ -3494,6 +3520,165 @@ module wcb_tb;
     end
 
     drain_and_check("resets");
+  endtask
+
+  // ==========================================================================
+  // Run: ENABLE 0 across core resets alone
+  // ==========================================================================
+  task automatic test_enable_reset();
+    longint release_edge;
+    int     open_edges;
+    watchdog_limit   = 4000;
+    round_trip       = 16;
+    evict_round_trip = 16;
+    power_on();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      axi_write(REG_ENABLE, 32'h0);
+      enable_expected = 0;
+      cycles(40);
+      if (s_wst_ready) fail($sformatf("pass %0d: wst_ready is 1 40 cycles after ENABLE was written 0", pass));
+
+      // A full beat held valid from here on. The second pass releases one cycle later,
+      // at the other clk_ctl phase.
+      send_beat(30'h0123_4000 + 30'(pass), 64'hffff_ffff_ffff_ffff, 4'(pass));
+      cycles(5 + pass);
+      rst_core_n = 0;
+      cycles(8);
+      rst_core_n   = 1;
+      release_edge = edge_count + 1;
+
+      open_edges = 0;
+      while (edge_count < release_edge + 40) begin
+        @(ticked);
+        if (s_wst_ready) open_edges++;
+      end
+      if (open_edges > 0 || count_beats != 0 || !west_presenting)
+        fail($sformatf("pass %0d: wst_ready 1 at %0d edges and %0d beats accepted after a core reset with ENABLE 0",
+                       pass, open_edges, count_beats));
+      expect_register(REG_STATUS, quiet_status(0), $sformatf("pass %0d: STATUS after the core reset", pass));
+      expect_register(REG_ENABLE, 32'h0, $sformatf("pass %0d: ENABLE after the core reset", pass));
+
+      // ENABLE 1 lets the held beat in
+      axi_write(REG_ENABLE, 32'h1);
+      enable_expected = 1;
+      cycles(10);
+      if (west_presenting || count_beats != 1)
+        fail($sformatf("pass %0d: the held beat was not accepted within 10 cycles of ENABLE 1", pass));
+      wait_quiet(400, $sformatf("enable_reset pass %0d", pass));
+    end
+    drain_and_check("enable_reset");
+  endtask
+
+  // ==========================================================================
+  // Runs: releases and write-backs beside a stream of snoops that miss
+  // ==========================================================================
+  // one snoop queued for the next edge, with the given chance, to either fixed line
+  function automatic void feed_snoop(int percent);
+    if (percent == 0 || queued(CHANNEL_SNP) > 0 || rand_range(0, 99) >= percent) return;
+    send_snoop(stream_snoop_line[stream_snoop_next], 0, 0, 1);
+    stream_snoop_next ^= 1;
+  endfunction
+
+  task automatic snoop_window(int percent, int warm, int length, output longint written, output longint sent);
+    longint lines_before;
+    longint snoops_before;
+    repeat (warm) begin
+      feed_snoop(percent);
+      @(ticked);
+    end
+    lines_before  = count_lines_written;
+    snoops_before = count_snoops;
+    repeat (length) begin
+      feed_snoop(percent);
+      @(ticked);
+    end
+    written = count_lines_written - lines_before;
+    sent    = count_snoops - snoops_before;
+    $display("snoop_release_lines %0d percent: %0d lines written back and %0d snoops in %0d cycles",
+             percent, written, sent, length);
+  endtask
+
+  task automatic test_snoop_releases();
+    int     percents [5] = '{100, 0, 25, 50, 75};
+    longint written [5];
+    longint sent [5];
+    longint floor;
+    watchdog_limit   = 12000;
+    round_trip       = 10;
+    evict_round_trip = 10;
+    power_on();
+    snoop_limit_check = 1;
+
+    // snoops from the first cycle of the traffic
+    generator_pattern = PATTERN_FULL;
+    generator_layout  = LAYOUT_2MB;
+    generator_base    = 30'h0;
+    generator_index   = 0;
+    generator_active  = 1;
+    for (int i = 0; i < 5; i++) snoop_window(percents[i], 200, 1000, written[i], sent[i]);
+    generator_active = 0;
+    while (queued(CHANNEL_SNP) > 0) @(ticked);
+
+    // Snoops that miss hold neither a release nor a write-back, so every window must
+    // reach the snoop-free count less 10 lines, a margin for the window edges.
+    floor = written[1] - 10;
+    if (written[1] < 900) fail($sformatf("snoop-free window wrote back only %0d lines in 1000 cycles", written[1]));
+    for (int i = 0; i < 5; i++) begin
+      if (written[i] < floor)
+        fail($sformatf("%0d lines written back with snoops in %0d percent of cycles, the snoop-free window gave %0d",
+                       written[i], percents[i], written[1]));
+    end
+    if (sent[0] < 990) fail($sformatf("only %0d snoops sent in the window with a snoop in every cycle", sent[0]));
+    $display("snoop_release_response_cycles %0d", snoop_response_max);
+    drain_and_check("snoop_releases");
+  endtask
+
+  task automatic test_snoop_writeback();
+    bit [29:0] a;
+    LineRecord line;
+    longint    evict_edge;
+    int        latency [2][2];
+    watchdog_limit   = 6000;
+    round_trip       = 2;
+    evict_round_trip = 50;
+    fill_lead        = 0;
+    power_on();
+    snoop_limit_check = 1;
+
+    // each bank without and then with a snoop at every edge
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int snooped = 0; snooped < 2; snooped++) begin
+        a = 30'h0250_0000 + 30'(snooped * 2 + bank);
+        line = line_of(a);
+        send_beat(a, 64'h0000_0000_0000_ff00, 4'(bank));
+        wait_evict(a);
+        evict_edge = line.evict_edge;
+        latency[bank][snooped] = -1;
+        while (edge_count < evict_edge + 450) begin
+          if (snooped) feed_snoop(100);
+          @(ticked);
+          if (line.writebacks_seen > 0) begin
+            latency[bank][snooped] = int'(edge_count - line.pull_edge);
+            break;
+          end
+        end
+        if (latency[bank][snooped] < 0)
+          fail($sformatf("bank %0d: no write-back data of line %h within 400 cycles of its GO_WritePull%0s", bank, a,
+                         snooped ? " under a snoop in every cycle" : ""));
+        while (queued(CHANNEL_SNP) > 0) @(ticked);
+        wait_quiet(200, $sformatf("snoop_writeback bank %0d", bank));
+      end
+
+      // RspIHitI never holds the write-back read, so the latency must not move
+      $display("snoop_writeback_cycles bank %0d: %0d without snoops, %0d with a snoop in every cycle", bank,
+               latency[bank][0], latency[bank][1]);
+      if (latency[bank][1] != latency[bank][0])
+        fail($sformatf("bank %0d: GO_WritePull to data %0d cycles under snoops, %0d without", bank,
+                       latency[bank][1], latency[bank][0]));
+    end
+    $display("snoop_writeback_response_cycles %0d", snoop_response_max);
+    drain_and_check("snoop_writeback");
   endtask
 
   // ==========================================================================
@@ -3831,13 +4016,14 @@ module wcb_tb;
   // Run: protocol model counterexamples
   // ==========================================================================
   task automatic test_counterexamples();
-    string names [9];
+    string names [10];
     int    anchored;
     int    misses;
     int    relocation;
     names = '{"r1_snoop_between_go_and_fill", "case1_snoop_with_go", "case2_snoop_owned_without_token",
               "case3_replay_waits_for_fill", "r2_snoop_at_dirtyevict", "r3_beat_at_release",
-              "new_line_byte_valid", "snoop_waits_for_fill", "snoop_misses_back_to_back"};
+              "new_line_byte_valid", "snoop_waits_for_fill", "snoop_misses_back_to_back",
+              "snoop_at_token_pass"};
     watchdog_limit = 60000;
     power_on();
     $display("traffic cases from %s", cases_folder());
@@ -3903,6 +4089,9 @@ module wcb_tb;
       "resets":          test_resets();
       "random":          test_random();
       "counterexamples": test_counterexamples();
+      "enable_reset":    test_enable_reset();
+      "snoop_releases":  test_snoop_releases();
+      "snoop_writeback": test_snoop_writeback();
 `ifdef SNOOPS_DEPOSIT
       "snoops_wrap":     test_snoops_wrap();
 `endif
