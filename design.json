@@ -71,10 +71,7 @@
       "+test=resets",
       "+test=random",
       "+test=random +seed=2 +round_trip=40",
-      "+test=counterexamples",
-      "+test=enable_reset",
-      "+test=snoop_releases",
-      "+test=snoop_writeback"
+      "+test=counterexamples"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4082,11 +4082,18 @@ module wcb_tb;
       "partial":         test_partial();
       "half_lines":      test_half_lines();
       "latency":         test_latency();
-      "snoops":          test_snoops();
+      "snoops": begin
+        test_snoops();
+        test_snoop_releases();
+        test_snoop_writeback();
+      end
       "hazards":         test_hazards();
       "credits":         test_credits();
       "registers":       test_registers();
-      "resets":          test_resets();
+      "resets": begin
+        test_resets();
+        test_enable_reset();
+      end
       "random":          test_random();
       "counterexamples": test_counterexamples();
       "enable_reset":    test_enable_reset();
