@@ -3528,7 +3528,7 @@ module wcb_tb;
   task automatic test_enable_reset();
     longint release_edge;
     int     open_edges;
-    watchdog_limit   = 4000;
+    watchdog_limit   = edge_count + 4000;
     round_trip       = 16;
     evict_round_trip = 16;
     power_on();
@@ -3604,7 +3604,7 @@ module wcb_tb;
     longint written [5];
     longint sent [5];
     longint floor;
-    watchdog_limit   = 12000;
+    watchdog_limit   = edge_count + 12000;
     round_trip       = 10;
     evict_round_trip = 10;
     power_on();
@@ -3639,7 +3639,7 @@ module wcb_tb;
     LineRecord line;
     longint    evict_edge;
     int        latency [2][2];
-    watchdog_limit   = 6000;
+    watchdog_limit   = edge_count + 6000;
     round_trip       = 2;
     evict_round_trip = 50;
     fill_lead        = 0;
@@ -4016,14 +4016,14 @@ module wcb_tb;
   // Run: protocol model counterexamples
   // ==========================================================================
   task automatic test_counterexamples();
-    string names [10];
+    string names [11];
     int    anchored;
     int    misses;
     int    relocation;
     names = '{"r1_snoop_between_go_and_fill", "case1_snoop_with_go", "case2_snoop_owned_without_token",
               "case3_replay_waits_for_fill", "r2_snoop_at_dirtyevict", "r3_beat_at_release",
               "new_line_byte_valid", "snoop_waits_for_fill", "snoop_misses_back_to_back",
-              "snoop_at_token_pass"};
+              "snoop_at_token_pass", "forward_at_append"};
     watchdog_limit = 60000;
     power_on();
     $display("traffic cases from %s", cases_folder());
