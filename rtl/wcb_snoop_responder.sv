@@ -186,8 +186,13 @@ module wcb_snoop_responder
   // A line whose token is being passed in this cycle would show the stale
   // token, so a snoop that hits it waits one cycle. The bank and set are
   // compared from registers, and only the way after the match.
-  assign pass_in_set[0] = pass_valid[0] && pass_entry[0][ENTRY_BITS:WAY_BITS] == {lookup_bank, lookup_set};
-  assign pass_in_set[1] = pass_valid[1] && pass_entry[1][ENTRY_BITS:WAY_BITS] == {lookup_bank, lookup_set};
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [ENTRY_BITS:0] entry;
+      entry          = pass_entry[k];
+      pass_in_set[k] = pass_valid[k] && entry[ENTRY_BITS:WAY_BITS] == {lookup_bank, lookup_set};
+    end
+  end
 
   assign wait_token    = hit && ((pass_in_set[0] && pass_entry[0][WAY_BITS-1:0] == bank_way[lookup_bank])
                                  || (pass_in_set[1] && pass_entry[1][WAY_BITS-1:0] == bank_way[lookup_bank]));
