@@ -6,10 +6,71 @@ Villarrica-WCB, the write-combining coherent proxy buffer, is released as a flat
 ASAP7. Each release is the commit that records the run which made and judged its
 database. The runs are named as in the run table (Villarrica-WCB runs, section 1).
 
-1 Release 1.5
+1 Release 1.6
 =============
 
 1.1 Change
+----------
+
+Release 1.6 mends three faults of release 1.5 and replaces the ECO chain by a new run of
+the flow. Its RTL holds the changes of ECO 1 (SNOOPS) and ECO 3 (STATUS[3], ID
+0x5743_4203), which are now part of ``rtl/``, and the mends below. Ports, registers,
+latency limits and throughput figures are unchanged.
+
+=============================  ==========================================================
+fault of release 1.5           mend
+=============================  ==========================================================
+ENABLE ignored for one beat    A core reset alone loaded the core's copy of ENABLE with
+after a core reset             1, so ``wst_ready`` was 1 at edge 4 after the release with
+                               ENABLE 0. The copy now takes ENABLE through its two-cycle
+                               delay during a core reset alone, and 1 only when the
+                               control domain is also in reset. STATUS[3] reads ENABLE
+                               during a core reset alone.
+releases and write-backs       Any snoop in the queue held every release, and any snoop
+stopped by a stream of         lookup held the write-back read, so a snoop in every cycle
+snoops                         stopped the write path. A release now waits only while the
+                               snoop at the head of the queue is for its own line, the
+                               write-back read only in a cycle in which a snoop forwards,
+                               and a snoop only for a token passed to its own line in that
+                               cycle. The order tracker takes a release and a forward in
+                               one cycle.
+SRAM checks not derated        The SDC of both modes derated the SRAM's delays but not its
+                               setup and hold checks. Both now carry
+                               ``set_timing_derate -cell_check`` of 1.10 on the macro, so
+                               every input is checked against 55 ps.
+=============================  ==========================================================
+
+The bench gained a check of ``wst_ready`` against ENABLE in every run, the parts
+``enable_reset``, ``snoop_releases`` and ``snoop_writeback`` of the resets and snoops runs,
+and the traffic cases ``snoop_at_token_pass`` and ``forward_at_append``. Each new check
+fails on the RTL before the mends (commit ebde56e). Four planted faults restore the old
+behaviours, and the sign-off configuration lists them with the planted faults of ECO 1 and
+ECO 3. The new layout carries no spare cells.
+
+1.2 Runs and sign-off
+---------------------
+
+Release 1.6 is not signed off yet. Its RTL, bench and constraints are those of this
+commit. Its sign-off command checks that judge the RTL and bench (lock, design, bench,
+coverage, mutants and faults) pass in CI (run ci-13), with 12 bench runs, 29 of 30 mutants
+(20 of 20 in control) and 23 of 23 planted faults. Its layout, run release-8, had not
+reached its final database when this commit was made (Villarrica-WCB runs, release-8), so
+no sign-off of the layout has run. The latest signed-off release is 1.5.
+
+1.3 Open points
+---------------
+
+- The layout's sign-off, its views and its hand-off reports (skew schedule, hold budget,
+  integration tables) are still to be run.
+- The new layout carries no spare cells, and ID reads 0x5743_4203 as in release 1.5.
+- ``status3_reads_control_enable.patch`` is no longer a listed fault, since after the
+  first mend it differs from the RTL only inside a joint reset.
+- The bench's limits on the new checks are listed in the testbench README, section 4.
+
+2 Release 1.5
+=============
+
+2.1 Change
 ----------
 
 Release 1.5 adds STATUS[3], "west port enabled", which reads the core's copy of ENABLE, and
@@ -24,7 +85,7 @@ frozen RTL, bench and flow scripts, from which releases 1.2 to 1.4 are rebuilt, 
 unchanged. The cells used and the spare cells left are given in the integration notes,
 section 13.
 
-1.2 Runs and sign-off
+2.2 Runs and sign-off
 ---------------------
 
 Release 1.5 is the commit that records run release-7 (Villarrica-WCB runs, release-7). It is
@@ -49,7 +110,7 @@ and every own check and hand-off report of the four levels passed. The release r
     SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS wcb_eco3: 31 passed; not applicable: antenna, rebuilt, levels
 
-1.3 What the ECO changed
+2.3 What the ECO changed
 ------------------------
 
 - No cell added, removed, moved or resized, and the fill kept. Seven of spare_0_7's 15
@@ -62,7 +123,7 @@ and every own check and hand-off report of the four levels passed. The release r
   two changed register inputs, setup at SS in ``func`` is +327.5 ps or more and hold at FF
   +57.4 ps or more (ECO 3: STATUS[3] from spare cells on release 1.4, section 7).
 
-1.4 Open points
+2.4 Open points
 ---------------
 
 - The detailed router's repair took M5 and M6, so 11 masks change where the guides used 7;
@@ -73,14 +134,14 @@ and every own check and hand-off report of the four levels passed. The release r
 - The DRC deck's windows, in three draws, covered ECO 3's window but for its top left.
   Six later draws on the same database (runs eco3-drc4 to eco3-drc9, after the release)
   covered it, and each passed.
-- The open points of release 1.4 (section 2.4) stand: 61 start nets moved by ECO 2's
+- The open points of release 1.4 (section 3.4) stand: 61 start nets moved by ECO 2's
   route, setup at SS +7.6 ps, hold at FF +5.2 ps against the Vt stage's 6 ps aim, one
   surviving mutant, and figures on the SRAM's typical-only view that are estimates.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.4 adds 48 modules of spare cells to release 1.3's final database, so that a later
@@ -93,7 +154,7 @@ is ECO 2, made by scripted stages (``eco/eco2.mk``) on release 1.3's final datab
 its own sign-off configuration ``signoff/wcb_eco2.toml`` (named ``wcb_eco2``). The modules
 are listed in the integration notes, appendix B.
 
-2.2 Runs and sign-off
+3.2 Runs and sign-off
 ---------------------
 
 Release 1.4 is the commit that records run release-6 (Villarrica-WCB runs, release-6). It is
@@ -112,7 +173,7 @@ stopped once on a stamp that two levels wrote at once, and were run again as sep
 ECO 1's sign-off, as described in the run record. The release run
 ``signoff run signoff/wcb_eco2.toml --release`` followed on the same database.
 
-2.3 What the ECO changed
+3.3 What the ECO changed
 ------------------------
 
 - 816 cells added, none removed, moved or resized (fill aside: 3,297 fill cells were taken
@@ -122,22 +183,22 @@ ECO 1's sign-off, as described in the run record. The release run
 - Setup at SS in ``func`` +7.6 ps against +7.7 ps in release 1.3, hold at FF +5.2 ps in
   both, insertion delay of ``clk_core`` at SS 326.4 ps against 326.3 ps, skew unchanged.
 
-2.4 Open points
+3.4 Open points
 ---------------
 
 - 61 start nets were rerouted, where the aim was to move none. The spare flops' own M2
   crosses 58 start M2 tracks, since few sites within the modules' reach are clear of start
   M2.
-- The open points of release 1.3 (section 3.5) stand: setup at SS +7.6 ps, hold at FF
+- The open points of release 1.3 (section 4.5) stand: setup at SS +7.6 ps, hold at FF
   +5.2 ps against the Vt stage's 6 ps aim, one surviving mutant, and figures on the SRAM's
   typical-only view that are estimates.
 - No planted fault is listed for ``wcb_eco2``, since the ECO adds no logic; its faults
   check is not applicable.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.3 adds the read-only register SNOOPS at 0x048, which holds the number of snoops
@@ -152,7 +213,7 @@ with the configuration ``signoff/wcb_eco1.toml`` (named ``wcb_eco1``) and the pr
 own checks. ``make eco-views`` writes the ECO's hand-off views. The runs are described in
 the run record *Runs eco1-1 to eco1-3: ECO 1, the snoop counter, release 1.3*.
 
-3.2 Runs and sign-off
+4.2 Runs and sign-off
 ---------------------
 
 Run eco1-3 made the ECO from a clean clone of commit dc7e36e whose build folder was
@@ -170,7 +231,7 @@ commit ab61a33 with an empty HOME took 17.0 minutes (1,021 s, 8 passed) in run c
 that time synthesis took 119 s, the placement lane 902 s, the function lane 679 s and the
 models lane with the ECO's step 242 s.
 
-3.3 Goals and results
+4.3 Goals and results
 ---------------------
 
 The ECO's targets are the ``[[goal]]`` entries of its sign-off configuration, which were
@@ -214,7 +275,7 @@ sign-off                           every check passes                     SIGNOF
                                                                           run
 =================================  =====================================  =========================================
 
-3.4 Faults fixed by ECO stages
+4.4 Faults fixed by ECO stages
 ------------------------------
 
 Three faults of the first runs were fixed by ECO stages.
@@ -231,7 +292,7 @@ Three faults of the first runs were fixed by ECO stages.
   now takes out every via of the stack within 100 nm of the short, 8 rail vias under the
   4 shorts.
 
-3.5 Open points
+4.5 Open points
 ---------------
 
 The following points were open or weak at release:
@@ -246,10 +307,10 @@ The following points were open or weak at release:
 - Chains 3 and 4 change their inversion, and the longest chain grows to 554 flops.
 - The SRAM figures remain estimates.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.2 is the hand-off of the commit that records run release-4 (3fbba50). The
@@ -264,7 +325,7 @@ The sign-off command now reads a run-time copy of the kit's SRAM view, with its
 alone. Until release 1.1 the IR item was open with a reason starting 'tool:', and an own
 check stood in for it. Both are gone since run release-4.
 
-4.2 Runs and sign-off
+5.2 Runs and sign-off
 ---------------------
 
 Run release-4 ran the flow from an empty build folder at commit 832808e. It reproduced the
@@ -291,7 +352,7 @@ Synthesis took 102 s, the placement lane 723 s and the function lane 519 s. At c
 80fad4f, beside an 8-thread detailed route, CI took 18.7 minutes (run ci-2). With the
 steps one after another it took about 37 minutes (run ci-1).
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 The specification's targets are compared below with the figures of release 1.2. The
@@ -357,7 +418,7 @@ sign-off                   pass at every corner        SIGNOFF PASS, 30 checks p
                                                        applicable), release run SIGNOFF PASS
 =========================  ==========================  ==========================================  ==========
 
-4.4 Open points
+5.4 Open points
 ---------------
 
 The following points stayed open or weak:
@@ -369,7 +430,7 @@ The following points stayed open or weak:
 - Every figure on a path through an SRAM, and the power and drop at 1.2 mW per SRAM, are
   estimates on the typical-only placeholder view.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is the hand-off of the commit that records run release-3 (7204b06). It adds to
@@ -394,7 +455,7 @@ row, and lock was not applicable in both runs and passed when run alone.
 The release run failed on ir alone, and the block was not signed off while that row was
 open. Mutant 16 still survived the mutants check, which simulates without assertions.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is the hand-off of the commit that records run release-2 (891d1e7), and all
@@ -429,7 +490,7 @@ off while that row was open. The following weak points were listed:
   reset checks catch it as a planted fault.
 - Every figure on a path through an SRAM is an estimate on its typical-only view.
 
-7 RTL freeze
+8 RTL freeze
 ============
 
 From the freeze on, a change to the RTL needs a reason from a report, a review or a
@@ -454,7 +515,7 @@ die_area_um2                                                            23,352.3
 The core is sized at 52% with the taps' share (1.09%) counted, and snapped to 8 sites in
 width and 8 rows in height, so the utilisation lands at 51.90%.
 
-8 Folders
+9 Folders
 =========
 
 The folders of the repository are listed below.
@@ -474,7 +535,9 @@ folder                 contents
                        placement scripts
 ``signoff/``           sign-off configurations of the release and of ECOs 1 to 3, their
                        shared settings and the locked limits
-``eco/``               ECOs 1 to 3 with their patches, make targets and stage scripts
-``scripts/``           the project's own checks
+``eco/``               ECOs 1 to 3 with their patches, make targets and stage scripts, which
+                       run at commit c2e3e81
+``scripts/``           the project's own checks, the SNOOPS wrap and STATUS[3] source checks
+                       among them
 ``runs/``              run table, run records and layout pictures
 =====================  ======================================================================

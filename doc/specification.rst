@@ -668,7 +668,9 @@ plusargs                                   content
                                            4 KB, held to the full-line limit, fails on any RdOwn
 ``+test=latency``                          isolated probes of the beat and snoop paths, latency figures
 ``+test=snoops``                           a snoop in every cycle around GO, fill, release and DirtyEvict
-                                           selection, beats around a release, replays, a polled oldest partial line
+                                           selection, beats around a release, replays, a polled oldest partial line,
+                                           then sixteen streams at one beat per cycle and a write-back, each under
+                                           snoops that miss at every edge with a credit
 ``+test=hazards``                          back-to-back beats, beat and fill in one cycle, stalls on other streams,
                                            released and draining lines and full sets, an empty mask
 ``+test=credits``                          every channel without credits and then with them
@@ -676,27 +678,28 @@ plusargs                                   content
 ``+test=resets``                           each reset alone and both, at the minimum length, in mid-traffic, in each
                                            cycle of a transfer between clocks, first access after each, and every
                                            item that a core reset clears, with one bank idle at its clock gate and
-                                           the other busy, and with one bank holding lines and the other busy
+                                           the other busy, and with one bank holding lines and the other busy,
+                                           then a beat held valid through a core reset alone with ENABLE 0
 ``+test=random``                           random lines, masks, streams and snoops, round trips of 100 to 150
 ``+test=random +seed=2 +round_trip=40``    the same with another seed and round trips of 40 to 60
 ``+test=counterexamples``                  the traffic cases of section 8.1, each with its snoops moved by -2 to +2
                                            cycles, and each once more against the reference model's output
 =========================================  ==========================================================================
 
-All twelve runs pass at 8 sets per bank, in 179,596 cycles of ``clk_core``. Over all runs
-the sign-off coverage check counts 614 of 614 RTL lines and 233 of 236 branches. With ECO 1
-(release 1.3) the bench adds a traffic case with snoops that miss and a sweep of the
-snapshot's copy edge, and the twelve runs take 183,440 cycles; coverage is 622 of 622 lines
-and 237 of 240 branches. With ECO 3 (release 1.5) the registers and resets runs check
-STATUS[3]. The bench counts ``clk_ctl`` edges from the first edge at which it samples the
-write response of an ENABLE write (edge 0). Sixteen writes of 0 and 1 each carry a probe
-read of STATUS, accepted from edge -2 to edge 5. Every read accepted at edge 0 or later
-must return the written value, and each value must have a read accepted exactly at edge 0.
-STATUS[3] must read 1 during a core reset alone and follow ENABLE after it, and read 1 from
-the first read after a control reset alone. The twelve runs take 202,798 cycles, against
-201,078 before, and coverage stays at 622 of 622 lines and 237 of 240 branches. The figures printed by the
-runs are listed below, and the throughput limits are 4.5 x 16 / S and 9.0 x 16 / S
-cycles per line.
+Every run also checks that ``wst_ready`` stays 0 from 8 cycles after the response of a
+write of 0 to ENABLE until ENABLE is 1 again, across core resets alone. The registers and
+resets runs check STATUS[3]. The bench counts ``clk_ctl`` edges from the first edge at
+which it samples the write response of an ENABLE write (edge 0). Sixteen writes of 0 and 1
+each carry a probe read of STATUS, accepted from edge -2 to edge 5. Every read accepted at
+edge 0 or later must return the written value, and each value must have a read accepted
+exactly at edge 0. STATUS[3] must follow ENABLE through a core reset alone and read 1 from
+the first read after a control reset alone. Under snoops that miss at every edge, the
+write-backs of each 1,000-cycle window must reach the snoop-free window's count less 10
+lines, and a write-back's latency from its GO_WritePull must equal the snoop-free one.
+All twelve runs pass at 8 sets per bank, in 216,491 cycles of ``clk_core`` (run ci-13).
+Over all runs the sign-off coverage check counts 633 of 633 RTL lines and 237 of 240
+branches. The figures printed by the runs are listed below, and the throughput limits are
+4.5 x 16 / S and 9.0 x 16 / S cycles per line.
 
 ==================================  =====  ========
 figure                              value  limit
@@ -707,7 +710,7 @@ figure                              value  limit
 ``ingress_to_request_cycles``       4      4
 ``snoop_to_response_cycles``        3      4
 ``snoop_to_data_cycles``            5      6
-``random_line_cycles``              12.06  reported
+``random_line_cycles``              11.71  reported
 ==================================  =====  ========
 
 The conservation check (accepted lines equal retired lines plus lines in flight) and the

@@ -39,6 +39,7 @@ release-6  8e377fb     ECO sign-off    +7.6       0             +5.2    0       
 eco3-1     12c39ff     ECO sign-off    +7.6       0             +5.2    0         0      8,479.0     64,589
 eco3-2     12c39ff     ECO route       n/a        n/a           n/a     0         n/a    8,479.0     64,589
 release-7  6a206d9     ECO sign-off    +7.6       0             +5.2    0         0      8,479.0     64,589
+release-8  4c5a308     routing         -38.2      -6.68         +0.7    0         7      8,666.2     n/a
 =========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
 
 The RTL runs of the testbench, the sign-off checks and the project's own checks are
@@ -212,6 +213,25 @@ eco3-drc9     6a206d9     the same with --seed 9
 ci-10         276fe10     .ci/run from a clean clone, empty     10 passed in 873 s (synthesis 94 s, placement lane
                           HOME, after the DRC draws' records    779 s, function lane 529 s, ECO steps 166 s and
                                                                 164 s, source check 117 s)
+mend-pre      ebde56e     bench with the bench, model and       fails as it must: 14 of 19 items; resets,
+                          cases of f37a52c, on the RTL before   counterexamples (r1, REQ_DIRTYEVICT 4 against 3),
+                          the mends                             enable_reset, snoop_releases (0 lines written
+                                                                back at a snoop in every cycle) and
+                                                                snoop_writeback fail
+func-1        e773ac9     lock, design, bench, coverage,        pass; 12 runs in 216,491 cycles, lines 631 of
+                          mutants, faults                       631, branches 237 of 240, mutants 29 of 30 and
+                                                                20 of 20, faults 23 of 23
+rtl-1         e773ac9     snoops-wrap, status3-source, their    wrap and source checks pass and fail on their
+                          bad inputs, four-state                bad inputs; four-state fails (Icarus cannot
+                                                                elaborate a loop index in a part select)
+ci-11         e773ac9     .ci/run from a clean clone, empty     7 passed, 1 failed (four-state) in 1,702 s,
+                          HOME, beside run release-8            beside the detailed route
+ci-12         251c2ba     .ci/run, the same                     7 passed, 1 failed (floorplan: starting
+                                                                utilisation 53.05% with the two assignments'
+                                                                netlist) in 1,992 s
+ci-13         ff7eb35     .ci/run, the same                     8 passed in 1,734 s (synthesis 166 s, placement
+                                                                lane 1,568 s, function lane 1,037 s, RTL checks
+                                                                366 s); lines 633 of 633, branches 237 of 240
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final
@@ -269,6 +289,9 @@ The records below give the cause and the fix of each deciding run.
   bounds and sign-off; picture of the change's window ``eco_3.png`` (``make eco3-picture``,
   run eco3-1: spare cells used in red, changed wires by layer, M2 blue, M3 green, M4
   purple, M5 orange, M6 brown).
+- ``release_8.rst``: the flow on the mended RTL of release 1.6, its three starts and the
+  stages that ran; placement picture ``release_8_placement.png`` (the placement stage's
+  picture, reduced to 64 colours).
 - ``eco_1.rst``: ECO 1, the snoop counter, made on release-4's database, its route, Vt and
   rail stages, its sign-off from a clean clone and the release run of release 1.3; picture
   of the new cells ``eco_1.png`` (``eco/scripts/eco_picture.tcl``).

@@ -11,134 +11,119 @@ stream. Host snoops are answered within a fixed latency. An AXI4-Lite slave on t
 edge holds the configuration, the status and the counters.
 
 The block is hardened flat in ASAP7 at 1.0 GHz. It has three clocks (`clk_core`, the
-divided `clk_ctl` and `clk_scan`) and two modes (`func` and `shift`). The current database
-is that of ECO 3, the end of the ECO chain: release 1.2, then ECO 1 made on its routed
-database (release 1.3), ECO 2 made on ECO 1's (release 1.4), and ECO 3 made on ECO 2's (release 1.5).
-ECO 1 adds the read-only counter SNOOPS at 0x048 and steps the version field of ID to 0x02.
-ECO 2 adds 48 modules of spare cells, tied off and unused, for a later change in metal
-only. ECO 3 adds STATUS[3], the core's copy of ENABLE, and steps ID to 0x5743_4203, by
-wiring seven of those spare cells in metal and via layers alone. ECO 3's database is
-release 1.5, the latest release (section 3). The history of every release is given in the
-Villarrica-WCB Release Notes.
+divided `clk_ctl` and `clk_scan`) and two modes (`func` and `shift`).
 
-The picture below shows the die, drawn from ECO 2's final database by `make eco2-picture`.
-The 18 SRAMs are dark grey, the cells of release 1.3 light grey and the spare cells red.
-ECO 3 changes wiring only; its window is drawn in `runs/eco_3.png` (`make eco3-picture`).
+The RTL in `rtl/` is that of release 1.6. It holds the read-only counter SNOOPS at 0x048
+and STATUS[3], the core's copy of ENABLE (ID 0x5743_4203), which releases 1.3 and 1.5 added
+by ECO, and it mends three faults of release 1.5:
 
-<img src="runs/eco_2.png" width="240" alt="Die with the spare cells of ECO 2 in red">
+- A core reset alone loaded the core's copy of ENABLE with 1, so the west port accepted
+  one beat after the release while ENABLE was 0. The copy now follows ENABLE through a
+  core reset alone, and is 1 only in a joint reset.
+- Any snoop in the queue held every release, and any snoop lookup held the write-back
+  read, so a snoop in every cycle stopped the write path. A release now waits only for a
+  snoop to its own line, a write-back only for a forward, and a snoop only for a token
+  passed to its own line in that cycle.
+- The SRAM's setup and hold checks were not derated, although the specification derates
+  them by 10%. Both modes' SDC now raise them from 50 ps to 55 ps.
+
+Release 1.6 is laid out by a new run of the flow on this RTL, which replaces the ECO chain
+of releases 1.3 to 1.5 (section 3). The ECOs' patches are part of `rtl/`, `tb/`, `model/`
+and `tests/cases/`, and their scripts, patches and sign-off configurations stay in `eco/`
+and `signoff/` as the record of those releases, outside the build and CI. They run at
+commit c2e3e81 (tag v1.5). The history of every release is given in the Villarrica-WCB
+Release Notes.
+
+The picture below shows the die after placement in run release-8, the first layout of
+release 1.6, as drawn by the placement stage (`flow/scripts/place.tcl`). The 18 SRAMs are
+the light green blocks, the standard cells grey.
+
+<img src="runs/release_8_placement.png" width="240" alt="Placed die of run release-8">
 
 ## 2 Targets and results
 
-The specification's targets and the goals of ECO 3's sign-off configuration are compared
-below with the results measured on ECO 3's database, the end of the ECO chain. Each figure
-names its run, as listed in the run table (Villarrica-WCB runs, section 1). The bench,
-coverage and mutant figures are those of the RTL with ECO 1's and ECO 3's patches.
+The specification's targets that the RTL and its bench decide are compared below with the
+results of run ci-13, a CI run from a clean clone of commit ff7eb35 with an empty HOME. Its
+function lane runs the sign-off command's lock, design, bench, coverage, mutants and faults
+checks, and its models lane the four-state run and the SNOOPS wrap and STATUS[3] source
+checks. Each run is listed in the run table (Villarrica-WCB runs, section 1).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS with 5% OCV | met, worst +7.6 ps in `func` after routing and extraction | release-7 |
-| hold | met at SS and FF in both modes | met, worst +5.2 ps at FF in `func` and in `shift` | release-7 |
-| `clk_ctl` | 2.0 ns | covered by the slack check, which passes (42 of 42 items), no separate figure recorded | release-7 |
-| full-line rate, scaled to 16 sets | at most 4.5 cycles per line | 8.22 x 8 / 16 = 4.11 | release-7 |
-| partial-line rate, scaled to 16 sets | at most 9.0 cycles per line | 17.36 x 8 / 16 = 8.68 | release-7 |
-| ingress to request | at most 4 cycles | 4 | release-7 |
-| snoop to response | at most 4 cycles | 3 | release-7 |
-| snoop to data | at most 6 cycles | 5 | release-7 |
-| STATUS[3] after a write of ENABLE | new value from the first read accepted at the edge that samples the write response (0 `clk_ctl` cycles) | met in the bench's probe reads for 0 and 1, each with a read accepted at that edge; a copy one `clk_core` cycle late is not seen (section 3) | release-7 |
-| bench on the patched RTL | every run passes | 16 of 16 items | release-7 |
-| coverage | 90% of lines and branches | 100% of lines, 98.75% of branches | release-7 |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 in control | release-7 |
-| planted faults | each fails the bench or its check | 2 of 2 faults of ECO 3's logic fail the bench | release-7 |
-| STATUS[3] source | the copy that gates the west port | equal mid-cycle in the registers and resets runs (58 changes); the copy one `clk_core` cycle late fails | eco3-src-1 |
-| no control output unknown after reset | four-state Icarus run | pass on the patched RTL | release-7 |
-| scan shift through every chain | 16 chains, final netlist | pass, longest chain 554 flops; no spare flop on a chain | release-7 |
-| bench on both netlists | every run, random and all-ones starts | 24 of 24 | release-7 |
-| synthesised size | at most 1.5 x 100,000 planned cells | 47,550 logic cells | release-7 |
-| instance count | about 50,000 | 52,370 at synthesis, 64,589 in the layout | release-7 |
-| starting utilisation | 52% (cells, taps and macros) | 51.90%, floorplan of release 1.2 kept by every ECO | release-7 |
-| outline | 1.5:1, long side north-south | aspect 1.495, die_area_um2 23,352.3, kept from release 1.2 | release-7 |
-| spare cells | modules within about 20 um of every logic cell, about 1% of the logic's area | 48 modules of 17 cells from ECO 2; ECO 3 uses 7 of spare_0_7, and 713 logic cells are left | release-7 |
-| change of ECO 3 | goals of `signoff/wcb_eco3.toml` | no cell added, removed, moved or resized; 21 nets rerouted (16 changed nets and 5 neighbours) against at most 21 | release-7 |
-| masks changed by ECO 3 | fewest, base layers and held layers unchanged | M1 to M6 and V1 to V5; the base layers and V6, M7, V7, M8, V8 and M9 equal | release-7 |
-| routing and DRC | no marker | none in the routing check, DRC deck clean (3 of 3 items), LVS 7 of 7 | release-7 |
-| global-route overflow | none | 0 | release-7 |
-| SLVT share | at most 28% of cells | 8.53% | release-7 |
-| insertion delay | 350 ps on `clk_core`, 420 ps on `clk_ctl` | 326.4 ps and 296.2 ps, latest arrival with OCV at SS | release-7 |
-| skew | 80 ps outside scheduled offsets | `clk_core` 66.1 ps at SS and 56.5 ps at FF, `clk_ctl` 4.1 ps at SS | release-7 |
-| scheduled offsets | at most 100 ps | 36 SRAM clock pins, largest 67.1 ps | release-7 |
-| hold buffers | at most 10% of cell area | 245.2 um2, 2.89%, the 96 spare buffers counted | release-7 |
-| static IR drop | at most 3% per rail with 1.2 mW per SRAM | 2.569% on VDD (18 mV) (estimate) | release-7 |
-| power | reported | 45.57 mW at TT, each SRAM at 1.2 mW (estimate) | release-7 |
-| goals of the ECO's configuration | every goal met | 26 of 26 items pass | release-7 |
-| sign-off | every check passes | SIGNOFF PASS for `wcb_eco3` (31 passed) | release-7 |
+| full-line rate, scaled to 16 sets | at most 4.5 cycles per line | 8.22 x 8 / 16 = 4.11 | ci-13 |
+| partial-line rate, scaled to 16 sets | at most 9.0 cycles per line | 17.36 x 8 / 16 = 8.68 | ci-13 |
+| ingress to request | at most 4 cycles | 4 | ci-13 |
+| snoop to response | at most 4 cycles | 3 | ci-13 |
+| snoop to data | at most 6 cycles | 5 | ci-13 |
+| write-backs under a snoop in every cycle | each 1,000-cycle window within 10 lines of the snoop-free count | 1,000 lines in every window, snoop-free and at 25, 50, 75 and 100% | ci-13 |
+| `wst_ready` while ENABLE is 0 | 0 from 8 cycles after the write, core resets included | met in every run | ci-13 |
+| bench | every run passes | 12 of 12 runs (16 items), 216,491 cycles | ci-13 |
+| coverage | 90% of lines and branches | 100% of lines (633 of 633), 98.75% of branches (237 of 240) | ci-13 |
+| mutants | 85%, and 70% in control | 29 of 30, and 20 of 20 in control | ci-13 |
+| planted faults | each fails the bench or its check | 23 of 23 | ci-13 |
+| no control output unknown after reset | four-state Icarus run | pass | ci-13 |
+| SNOOPS across its wrap | `make snoops-wrap` passes, bit 31 stuck at 0 fails | pass, bad input fails | ci-13 |
+| STATUS[3] source | the copy that gates the west port | equal mid-cycle in the registers and resets runs; the copy one `clk_core` cycle late fails | ci-13 |
+
+The layout figures of release 1.6 come from run release-8 (section 3), whose state is given
+there. The figures of the signed-off release 1.5 are in the Villarrica-WCB Release Notes,
+section 2.
 
 The SRAM has a typical view only. Its delays at SS and FF are the typical ones with a 10%
-derate, so the slack of every path into and out of the SRAMs is an estimate. Its power is
-taken as the specification's 1.2 mW per SRAM, so the power and the IR drop rest on that
-assumption until the real SRAM's figure is known. On the database of release 1.2 the drop
-reaches 3% on VDD at 1.44 mW per SRAM (run headroom-b). The headroom has not been measured
-on release 1.3, 1.4 or ECO 3's database.
+derate, and its setup and hold checks are raised by 10%, so the slack of every path into and
+out of the SRAMs is an estimate. Its power is taken as the specification's 1.2 mW per SRAM,
+so the power and the IR drop rest on that assumption until the real SRAM's figure is known.
 
 ## 3 Sign-off status
 
-Release 1.5 is the latest release, signed off in run release-7 (Villarrica-WCB Release
-Notes, section 1): `make signoff` from a clone whose build folder was empty, cut twice by
-the end of a working day and carried on from its kept stages. Every level's final
-database equals that of the earlier runs byte for byte, and each level's sign-off printed:
+Release 1.6 is not signed off. Its layout, run release-8 (`make final` from an empty build
+folder on 8 threads), had reached its ECO round when this commit was made. Its routed
+database read -38.2 ps of setup and +0.7 ps of hold at SS after extraction, with 7 router
+markers, where run release-2's read -36.2 ps before the ECO round and Vt stage that took
+it to +20.3 ps. No sign-off run has judged release 1.6's layout, so no sign-off figure of
+it is claimed here, and the run record (Villarrica-WCB runs, release-8) gives the figures
+of the stages that ran. Release-8 ran at commit 4c5a308. The current RTL writes one loop
+of the snoop responder over a local copy, which Icarus Verilog needs for the four-state
+check, and synthesises to the same netlist byte for byte, so the stages of release-8 are
+those of the current commit. `make signoff` builds the layout and then runs the views,
+`signoff run signoff/wcb.toml`, the own checks with their bad inputs and the hand-off
+reports. On this machine the flow to the final database and views took 3 h 28 min in run
+release-5, and the stages of release-8 ran slower (its tree stage took 67 minutes, where
+release-7's took 23).
 
-```
-SIGNOFF PASS wcb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-SIGNOFF PASS wcb_eco1: 31 passed; not applicable: antenna, rebuilt, levels
-SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS wcb_eco3: 31 passed; not applicable: antenna, rebuilt, levels
-```
+The latest signed-off database is that of release 1.5 (tag v1.5, run release-7), whose RTL
+holds the three faults that release 1.6 mends. Its slack at the SRAM inputs was taken
+against a 50 ps check, without the 10% derate.
 
-Every own check and hand-off report of the four levels passed. The release runs of ECO 2's
-and ECO 3's configurations (`signoff run signoff/wcb_eco2.toml --release`, then
-`signoff run signoff/wcb_eco3.toml --release`) followed on the same databases and printed:
+The following points are open or weak:
 
-```
-SIGNOFF PASS wcb_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS wcb_eco3: 31 passed; not applicable: antenna, rebuilt, levels
-```
-
-No sign-off item is pending. The following points are open or weak:
-
-- ECO 3 changes 11 masks (M1 to M6 and V1 to V5). Its guides lay on M2 to M4, where every
-  wire taken out had lain, but the detailed router's repair took M5 for 7 of the 16 changed
-  nets, and M6 for 3 of them. A route with the detailed router's top layer at M4 stopped at its start
-  (`DRT-0415`, run eco3-2), since the ports' pins lie above M4.
-- ECO 3's router moved 5 held nets beside the new wires, all within the change's window;
-  the goal of 21 rerouted nets counts them.
-- The bench cannot see a core's copy of ENABLE one `clk_core` cycle late: in the
-  zero-delay simulation `clk_ctl`'s flops take a `clk_core` flop's new value at a shared
-  edge, so the read at the bound still sees it. The planted fault
-  `tests/cases/faults/status3_copy_one_cycle_late.patch` passes the bench and is kept as a
-  known miss, outside the configuration's faults. The own check `make eco3-source`, added
-  after release 1.5 and run on its RTL (run eco3-src-1), compares STATUS[3]'s source with
-  the west port's gate mid-cycle and catches that fault. It does not see a delay that has
-  caught up by the core clock's falling edge.
+- Release 1.6's layout and sign-off are not done, as described above. The skew schedule,
+  hold budget and integration tables in `doc/` are still those of the earlier releases.
+- The layout of release 1.6 will carry no spare cells. ECO 2's modules belonged to the ECO
+  chain that the new run replaces, and its stages run only at commit c2e3e81.
+- ID still reads 0x5743_4203, the value of release 1.5, so software cannot tell release 1.5
+  from release 1.6 by the version field.
+- The bench cannot see a core's copy of ENABLE one `clk_core` cycle late (the planted
+  fault `tests/cases/faults/status3_copy_one_cycle_late.patch`, a listed miss), because in
+  the zero-delay simulation `clk_ctl`'s flops take a `clk_core` flop's new value at a
+  shared edge. `make status3-source` catches that fault, but not a delay that has caught
+  up by the core clock's falling edge.
+- STATUS[3] read from the control register ENABLE (`status3_reads_control_enable.patch`)
+  is no longer a listed fault. Now that a core reset alone keeps the core's copy following
+  ENABLE, the two differ only inside a joint reset, where no register can be read.
+- The bench's new checks have limits that the testbench README lists (section 4): the
+  token-pass wait is judged at one timing and one stream, every snoop of the snoop-stream
+  parts misses, the `forward_at_append` case meets its coincidence in one of five plays
+  per part and two of its parts are caught only by the watchdog, and the ENABLE check
+  starts at the interface's 8-cycle limit.
 - The DRC deck runs on 50 of the die's 247 windows, which the command draws, so each
-  sign-off run checks a fifth of the die. Nine draws on ECO 3's database (runs eco3-so and
-  eco3-drc2 to eco3-drc9, all passing) together covered the whole of ECO 3's window; the
-  first three had missed its top left, where the control registers lie. The routing check
-  covers the whole die.
-- ECO 2's route moved 61 start nets, where the aim was to move none. They are signal nets
-  whose M1 or M2 wires ran across or beside a spare cell; no clock net moved.
-- A whole `make signoff` from an empty build folder takes about 9 h 10 min on this
-  machine (run release-7), more than one working day, so run release-7 ran in three
-  starts from its kept stages.
-- Setup at SS in `func` is +7.6 ps, against +20.3 ps in release 1.2 and the Vt stage's
-  20 ps aim. The worst path is a kept one of ECO 1, whose start cells that ECO may not swap.
+  sign-off run checks a fifth of the die.
+- One mutant of 30 survives the mutants check (16, the bank gate's reset term), as before.
 - The sign-off bench checks SNOOPS at each carry into bits 10 to 14. Bits 15 to 31 and the
-  wrap are checked only by `make eco1-wrap`, one of the own checks of `make eco-signoff`,
-  since its case deposits a count near 2^32 inside the design, which the sign-off bench
-  may not do.
+  wrap are checked by `make snoops-wrap`, since its case deposits a count near 2^32 inside
+  the design, which the sign-off bench may not do.
 - The figures that rest on the SRAM's typical-only placeholder view are estimates, as
   described in section 2.
-- Hold at FF (+5.2 ps) stays below the Vt stage's 6 ps aim, and one mutant of 30 survives
-  the mutants check. The points of earlier releases are described in the Villarrica-WCB
-  Release Notes.
 
 ## 4 Tools
 
@@ -160,13 +145,11 @@ lanes run side by side. The first places the design and runs `signoff run --earl
 placed database with the floorplan and scan check. The second runs the sign-off checks
 lock, design, bench, coverage, mutants and faults. The third runs the reference model's
 self-test and its comparison with the kept output of each traffic file, the four-state
-Icarus run of the RTL and the ECOs' steps (`make ci-eco`, `make ci-eco3`), each of which
-synthesises its patched sources and runs the lock, design and bench checks of
-`signoff/wcb_eco1.toml` or `signoff/wcb_eco3.toml`. After ECO 3's step the same lane runs
-the STATUS[3] source check and its bad input. CI ends with a line `ci: N passed, N failed`.
-From a clean clone of commit 276fe10 with an empty HOME it passed 10 steps in 873 s
-(run ci-10). The faults check stays in CI because it runs within the time of the placement
-lane, and a change to the RTL or the bench is what can let a planted fault pass unseen.
+Icarus run of the RTL, and the SNOOPS wrap and STATUS[3] source checks with their bad
+inputs. CI ends with a line `ci: N passed, N failed`. From a clean clone of commit ff7eb35 with an empty HOME it passed 8
+steps in 1,734 s (run ci-13), beside the detailed route of run release-8. The faults check stays in CI
+because it runs within the time of the placement lane, and a change to the RTL or the bench
+is what can let a planted fault pass unseen.
 
 Before any step, `.ci/run` stops with the figure when the checkout's disk, `/var/tmp` or
 `/tmp` has less than 12 GB free (`CI_MIN_FREE_GB` sets the bound). In run ci-8 the disk's
@@ -183,19 +166,15 @@ The main make targets are listed below.
 | `make synth`, `make floorplan`, `make place` | netlist and databases in `build/flow/`, each stage rerun only when the content of its inputs changes |
 | `make cts`, `make route`, `make final`, `make views` | scan chains, clock tree with hold sessions, routing, GDS and hand-off views in `build/backend/` and `build/views/` |
 | `make eco`, `make eco-fix`, `make vt` | repair of the routed database at SS and FF with a full reroute (`5_eco.odb`), or with `ECO_REROUTE=0` a route of the changed nets around the held wires of the others and a second round for the nets under the first round's markers (`5_eco_fixed.odb`), then Vt swaps without rerouting (`5_vt.odb`), which `make final` reads |
-| `make checks`, `make check-bad-inputs` | the project's own checks on the final database, and each own check on its bad input |
+| `make checks`, `make check-bad-inputs` | the project's own checks on the final database and on the RTL, and each own check on its bad input |
+| `make snoops-wrap`, `make status3-source` | the SNOOPS wrap case with a count deposited near 2^32, and the monitor of STATUS[3]'s source against the west port's gate in the registers and resets runs; with `-bad-input` each on its planted fault (counter bit 31 stuck at 0, the copy one `clk_core` cycle late) |
 | `make sram-view`, `make sram-view-bad-input` | the run-time SRAM view in `build/sram/`, and its generator refusing its own output |
 | `make ir-headroom` | after a sign-off run, the power and IR checks again with `IR_HEADROOM_UW` of extra leakage on each SRAM, and the SRAM power at which each rail reaches 3% |
 | `make handoff` | after a sign-off run, the skew schedule, hold-buffer budget and integration tables in `build/reports/` (`make handoff-doc` copies them into `doc/`), and the views check in a fresh OpenSTA with its bad inputs, for the run named by `HANDOFF_RUN` |
-| `make signoff` | every level in turn: release 1.2 from synthesis to its final database, then its views, sign-off, own checks and hand-off (`make signoff-release`) beside ECO 1's stages, then ECO 1's views and sign-off beside ECO 2's stages, ECO 2's sign-off beside ECO 3's synthesis and stages, then ECO 3's sign-off |
-| `make eco-signoff`, `make eco-views` | ECO 1 from the final database of release 1.2 in `build/eco1/`, then `signoff run signoff/wcb_eco1.toml` beside the own checks on the ECO and its hand-off reports, and the ECO's views in `build/eco1/views/` (1 h 03 min for the ECO's stages on 8 threads, run eco1-3) |
-| `make eco2-route`, `make eco2-final`, `make eco2-signoff` | ECO 2 from ECO 1's final database in `build/eco2/`: the spare-cell modules and their tie nets with the list of moved start nets, the final stage, and `signoff run signoff/wcb_eco2.toml` beside the own checks and hand-off reports (Villarrica-WCB ECO 2; 51 min to the final database on 8 threads, run release-6) |
-| `make eco2-table`, `make eco2-picture` | the modules' table of the integration notes, appendix B, and the picture of the modules on the die |
-| `make eco3-edit`, `make eco3-route`, `make eco3-final`, `make eco3-signoff` | ECO 3 from ECO 2's final database in `build/eco3/`: the spare-cell connections of `eco/eco3_patch.tsv`, the route of the changed nets with the list of moved held nets, the final stage, and `signoff run signoff/wcb_eco3.toml` beside the own checks (masks changed included) and hand-off reports (Villarrica-WCB ECO 3; 1 h 02 min from the edit to the GDS on 8 threads, the detailed route 43 min of it, run eco3-1) |
-| `make eco3-paths`, `make eco3-picture` | after ECO 3's sign-off, the slack at the two changed register inputs from its timing facts, and the picture of the change's window |
-| `make eco3-source` | the monitor of STATUS[3]'s source against the west port's gate in the registers and resets runs of ECO 3's patched RTL, and with `eco3-source-bad-input` on the planted copy one `clk_core` cycle late (2 min 44 s for both, run eco3-src-1) |
-| `make eco1-wrap` | the SNOOPS wrap case on the patched RTL and bench, and with `eco1-wrap-bad-input` on a copy with counter bit 31 stuck at 0 |
+| `make signoff` | the flow to the final database, then its views, `signoff run signoff/wcb.toml` beside the own checks and their bad inputs, and the hand-off reports (`make signoff-release`) |
 | `make model` | the two Murphi protocol models with their fault variants, and the reference model (outside CI, about 7 minutes) |
 | `make ci` | the CI steps above |
 
-The ECOs' stages are described in Villarrica-WCB ECO 1, ECO 2 and ECO 3, section 3 of each.
+The ECOs' targets (`eco/eco.mk`, `eco/eco2.mk`, `eco/eco3.mk`) are no longer included by the
+Makefile. They and their configurations `signoff/wcb_eco1.toml` to `signoff/wcb_eco3.toml`
+run at commit c2e3e81 (tag v1.5), as described in Villarrica-WCB ECO 1, ECO 2 and ECO 3.
