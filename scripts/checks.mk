@@ -22,13 +22,13 @@ CHECK_OPENROAD         := openroad -threads 4 -no_init -no_splash -exit
 
 .PHONY: checks check-clocks check-hold check-vt check-outline check-four-state check-scan check-bad-inputs \
         check-held-wires check-held-wires-bad-input snoops-wrap snoops-wrap-bad-input status3-source \
-        status3-source-bad-input
+        status3-source-bad-input check-sram-derate check-sram-derate-bad-input
 
 # The held-wire check belongs to the ECO that holds wires (ECO_REROUTE = 0).
 CHECK_HELD_TARGETS     = $(if $(filter 0,$(ECO_REROUTE)),check-held-wires check-held-wires-bad-input)
 
 checks: check-clocks check-hold check-vt check-outline check-four-state check-scan snoops-wrap status3-source \
-        $(CHECK_HELD_TARGETS)
+        check-sram-derate $(CHECK_HELD_TARGETS)
 
 # ----------------------------------------------------------------------------
 # Checks on the final design
@@ -100,7 +100,7 @@ check-bad-inputs:
 	$(call check_must_fail,four_state_reset_sync_stuck,scripts/four_state.sh tests/cases/four_state_reset_sync_stuck.sv)
 	$(call check_must_fail,scan_small_cut,scripts/scan_shift.sh tests/cases/scan_small_cut.v \
 	    tests/cases/scan_small_chains.tsv)
-	$(MAKE) snoops-wrap-bad-input status3-source-bad-input
+	$(MAKE) snoops-wrap-bad-input status3-source-bad-input check-sram-derate-bad-input
 
 # The held-wire check needs the ECO's DEFs: the bad input moves the last held
 # rectangle by 0.5 um.
@@ -143,3 +143,24 @@ status3-source-bad-input:
 	    tests/cases/faults/status3_copy_one_cycle_late.patch
 	$(call check_must_fail,status3_copy_one_cycle_late,scripts/status3_source.sh design.json \
 	    $(CHECK_OUT)/status3_source/bad/bench $(CHECK_OUT)/status3_source/bad/rtl)
+
+# The SRAM's setup and hold checks in each mode's SDC, read on the
+# synthesised netlist at SS. The bad input is the func SDC without its
+# check derate, which times them against the view's bare 50 ps.
+CHECK_DERATE_ENV = CHECK_NETLIST=build/flow/1_synth/wcb.v CHECK_LIB_DIR=build/flow/lib
+
+check-sram-derate:
+	@mkdir -p $(CHECK_OUT)
+	status=0; \
+	for mode in func shift; do \
+	    CHECK_MODE=$$mode CHECK_SDC=flow/constraints/wcb_$$mode.sdc $(CHECK_DERATE_ENV) \
+	        $(CHECK_OPENROAD) -log $(CHECK_OUT)/sram_check_derate_$$mode.log scripts/sram_check_derate.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-sram-derate-bad-input:
+	@mkdir -p $(CHECK_OUT)/bad
+	grep -v -e '-cell_check' flow/constraints/wcb_func.sdc > $(CHECK_OUT)/bad/func_without_check_derate.sdc
+	$(call check_must_fail,func_without_check_derate,CHECK_MODE=func \
+	    CHECK_SDC=$(CHECK_OUT)/bad/func_without_check_derate.sdc $(CHECK_DERATE_ENV) \
+	    $(CHECK_OPENROAD) scripts/sram_check_derate.tcl)
