@@ -37,7 +37,8 @@ snoops                         stopped the write path. A release now waits only 
 SRAM checks not derated        The SDC of both modes derated the SRAM's delays but not its
                                setup and hold checks. Both now carry
                                ``set_timing_derate -cell_check`` of 1.10 on the macro, so
-                               every input is checked against 55 ps.
+                               every input is checked against 55 ps. ``make
+                               check-sram-derate`` reads it in both modes.
 =============================  ==========================================================
 
 The bench gained a check of ``wst_ready`` against ENABLE in every run, the parts
@@ -52,7 +53,7 @@ ECO 3. The new layout carries no spare cells.
 
 Release 1.6 is not signed off yet. Its RTL, bench and constraints are those of this
 commit. Its sign-off command checks that judge the RTL and bench (lock, design, bench,
-coverage, mutants and faults) pass in CI (run ci-13), with 12 bench runs, 29 of 30 mutants
+coverage, mutants and faults) pass in CI (runs ci-13 and ci-14), with 12 bench runs, 29 of 30 mutants
 (20 of 20 in control) and 23 of 23 planted faults. Its layout, run release-8, had not
 reached its final database when this commit was made (Villarrica-WCB runs, release-8), so
 no sign-off of the layout has run. The latest signed-off release is 1.5.

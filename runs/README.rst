@@ -232,6 +232,10 @@ ci-12         251c2ba     .ci/run, the same                     7 passed, 1 fail
 ci-13         ff7eb35     .ci/run, the same                     8 passed in 1,734 s (synthesis 166 s, placement
                                                                 lane 1,568 s, function lane 1,037 s, RTL checks
                                                                 366 s); lines 633 of 633, branches 237 of 240
+ci-14         c8f4b8b     .ci/run, the same, with the SRAM      8 passed in 1,839 s (synthesis 183 s, placement
+                          check derate in the RTL checks        lane 1,656 s, function lane 1,191 s, RTL checks
+                                                                507 s); the SRAM checks read 55 ps in both
+                                                                modes and 50 ps on the bad input
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final

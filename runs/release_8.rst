@@ -53,8 +53,12 @@ routing stage, detailed route          seven passes, 20,862, 3,176, 2,420, 77, 9
                                        last 7 are shorts on M3 to rail vias; stage ended 02:22 (2 h 54 min
                                        from its start, beside three CI trials); 8,666.2 um2 of standard
                                        cells
-ECO round, SS session                  on the extracted routed database setup -38.2 ps (endpoint TNS
-                                       -6.68 ns, 1,002 endpoints) and hold +0.7 ps at SS; repair running
+ECO round, repair sessions             on the extracted routed database setup -38.2 ps at SS (endpoint
+                                       TNS -6.68 ns, 1,002 endpoints) and hold +0.7 ps; by estimate, SS
+                                       ``func`` setup to +4.0 ps (215 cells new or resized), FF
+                                       ``shift`` hold +1.7 to +5.2 ps (13 cells), FF ``func`` hold -6.7 to
+                                       +5.2 ps (5 cells)
+ECO round, full reroute                running
 =====================================  ==================================================================
 
 The worst paths after the tree stage run from the snoop queue's head tag through the tag
@@ -63,14 +67,16 @@ and ``queue_tag``), and from the lookup to ``forward_uqid``, as in the earlier r
 launch register there is clocked about 37 ps after the capture register. In runs release-1
 and release-2 the tree stage ended at +7.6 ps and the global-route repair started at -38.0
 ps, so this layout started its routing 80 ps further from closure. After the detailed
-route the gap has closed: run release-2's routed database read -36.2 ps at SS before its
-ECO round, against -38.2 ps here, and that ECO round and Vt stage took release-2 to
-+20.3 ps.
+route it reads as run full-5 did: -36.2 ps at SS on full-5's routed database and +5.2 ps
+after its ECO repair by estimate, against -38.2 ps and +4.0 ps here. Full-5 read -41.5 ps
+after the ECO's reroute, without the clock nets' spacing rule, and its Vt stage took it to
++20.0 ps. Run release-2, with the rule, read -6.7 ps, +5.3 ps and -4.6 ps at the same
+points and ended at +20.3 ps.
 
 3 Not done
 ==========
 
-The ECO round (repair at SS and FF with a full reroute), the Vt stage, the final database,
+The ECO round's reroute, the Vt stage, the final database,
 the views, the sign-off run, the own checks on the layout and the hand-off reports had not
 run when this record was written, so none of their figures exists for release 1.6. Release
 1.2's ECO round took 1 h 35 min in run release-7. The whole run must be made again by

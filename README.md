@@ -46,7 +46,8 @@ The specification's targets that the RTL and its bench decide are compared below
 results of run ci-13, a CI run from a clean clone of commit ff7eb35 with an empty HOME. Its
 function lane runs the sign-off command's lock, design, bench, coverage, mutants and faults
 checks, and its models lane the four-state run and the SNOOPS wrap and STATUS[3] source
-checks. Each run is listed in the run table (Villarrica-WCB runs, section 1).
+checks. Run ci-14, from a clean clone of commit c8f4b8b, added the SRAM check derate. Each
+run is listed in the run table (Villarrica-WCB runs, section 1).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -64,6 +65,7 @@ checks. Each run is listed in the run table (Villarrica-WCB runs, section 1).
 | no control output unknown after reset | four-state Icarus run | pass | ci-13 |
 | SNOOPS across its wrap | `make snoops-wrap` passes, bit 31 stuck at 0 fails | pass, bad input fails | ci-13 |
 | STATUS[3] source | the copy that gates the west port | equal mid-cycle in the registers and resets runs; the copy one `clk_core` cycle late fails | ci-13 |
+| SRAM setup and hold checks | 50 ps derated by 10% in both modes' SDC | 55 ps at `wen_in` and `waddr_in[0]` in `func` and `shift`; the `func` SDC without its check derate reads 50 ps and fails | ci-14 |
 
 The layout figures of release 1.6 come from run release-8 (section 3), whose state is given
 there. The figures of the signed-off release 1.5 are in the Villarrica-WCB Release Notes,
@@ -79,17 +81,19 @@ so the power and the IR drop rest on that assumption until the real SRAM's figur
 Release 1.6 is not signed off. Its layout, run release-8 (`make final` from an empty build
 folder on 8 threads), had reached its ECO round when this commit was made. Its routed
 database read -38.2 ps of setup and +0.7 ps of hold at SS after extraction, with 7 router
-markers, where run release-2's read -36.2 ps before the ECO round and Vt stage that took
-it to +20.3 ps. No sign-off run has judged release 1.6's layout, so no sign-off figure of
-it is claimed here, and the run record (Villarrica-WCB runs, release-8) gives the figures
-of the stages that ran. Release-8 ran at commit 4c5a308. The current RTL writes one loop
-of the snoop responder over a local copy, which Icarus Verilog needs for the four-state
-check, and synthesises to the same netlist byte for byte, so the stages of release-8 are
-those of the current commit. `make signoff` builds the layout and then runs the views,
-`signoff run signoff/wcb.toml`, the own checks with their bad inputs and the hand-off
-reports. On this machine the flow to the final database and views took 3 h 28 min in run
-release-5, and the stages of release-8 ran slower (its tree stage took 67 minutes, where
-release-7's took 23).
+markers, and the ECO round's repair sessions then gave +4.0 ps of setup at SS and at least
++5.2 ps of hold at FF by estimate. At the same points run full-5 read -36.2 ps and +5.2
+ps, and run release-2 -6.7 ps and +5.3 ps. After the reroute they read -41.5 ps and -4.6
+ps, and their Vt stages took both to +20 ps. No sign-off run has judged release 1.6's
+layout, so no sign-off figure of it is claimed here, and the run record (Villarrica-WCB
+runs, release-8) gives the figures of the stages that ran. Release-8 ran at commit
+4c5a308. The current RTL writes one loop of the snoop responder over a local copy, which
+Icarus Verilog needs for the four-state check, and synthesises to the same netlist byte
+for byte, so the stages of release-8 are those of the current commit. `make signoff`
+builds the layout and then runs the views, `signoff run signoff/wcb.toml`, the own checks
+with their bad inputs and the hand-off reports. On this machine the flow to the final
+database and views took 3 h 28 min in run release-5, and the stages of release-8 ran
+slower (its tree stage took 67 minutes, where release-7's took 23).
 
 The latest signed-off database is that of release 1.5 (tag v1.5, run release-7), whose RTL
 holds the three faults that release 1.6 mends. Its slack at the SRAM inputs was taken
@@ -145,9 +149,9 @@ lanes run side by side. The first places the design and runs `signoff run --earl
 placed database with the floorplan and scan check. The second runs the sign-off checks
 lock, design, bench, coverage, mutants and faults. The third runs the reference model's
 self-test and its comparison with the kept output of each traffic file, the four-state
-Icarus run of the RTL, and the SNOOPS wrap and STATUS[3] source checks with their bad
-inputs. CI ends with a line `ci: N passed, N failed`. From a clean clone of commit ff7eb35 with an empty HOME it passed 8
-steps in 1,734 s (run ci-13), beside the detailed route of run release-8. The faults check stays in CI
+Icarus run of the RTL, the SNOOPS wrap and STATUS[3] source checks, and the SRAM check
+derate of both SDC files (`make check-sram-derate`), each with its bad input. CI ends with a line `ci: N passed, N failed`. From a clean clone of commit c8f4b8b with an empty HOME it passed 8
+steps in 1,839 s (run ci-14), beside the ECO round of run release-8. The faults check stays in CI
 because it runs within the time of the placement lane, and a change to the RTL or the bench
 is what can let a planted fault pass unseen.
 
@@ -167,6 +171,7 @@ The main make targets are listed below.
 | `make cts`, `make route`, `make final`, `make views` | scan chains, clock tree with hold sessions, routing, GDS and hand-off views in `build/backend/` and `build/views/` |
 | `make eco`, `make eco-fix`, `make vt` | repair of the routed database at SS and FF with a full reroute (`5_eco.odb`), or with `ECO_REROUTE=0` a route of the changed nets around the held wires of the others and a second round for the nets under the first round's markers (`5_eco_fixed.odb`), then Vt swaps without rerouting (`5_vt.odb`), which `make final` reads |
 | `make checks`, `make check-bad-inputs` | the project's own checks on the final database and on the RTL, and each own check on its bad input |
+| `make check-sram-derate` | the SRAM's setup and hold check at two inputs in each mode's SDC on the synthesised netlist, which must read 55 ps; with `-bad-input` on the `func` SDC without its check derate |
 | `make snoops-wrap`, `make status3-source` | the SNOOPS wrap case with a count deposited near 2^32, and the monitor of STATUS[3]'s source against the west port's gate in the registers and resets runs; with `-bad-input` each on its planted fault (counter bit 31 stuck at 0, the copy one `clk_core` cycle late) |
 | `make sram-view`, `make sram-view-bad-input` | the run-time SRAM view in `build/sram/`, and its generator refusing its own output |
 | `make ir-headroom` | after a sign-off run, the power and IR checks again with `IR_HEADROOM_UW` of extra leakage on each SRAM, and the SRAM power at which each rail reaches 3% |
