@@ -58,7 +58,8 @@ ECO round, repair sessions             on the extracted routed database setup -3
                                        ``func`` setup to +4.0 ps (215 cells new or resized), FF
                                        ``shift`` hold +1.7 to +5.2 ps (13 cells), FF ``func`` hold -6.7 to
                                        +5.2 ps (5 cells)
-ECO round, full reroute                running
+ECO round, full reroute                stopped by hand at 03:07, in its detailed route, so that the
+                                       machine was left to CI
 =====================================  ==================================================================
 
 The worst paths after the tree stage run from the snoop queue's head tag through the tag

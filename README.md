@@ -79,20 +79,20 @@ so the power and the IR drop rest on that assumption until the real SRAM's figur
 ## 3 Sign-off status
 
 Release 1.6 is not signed off. Its layout, run release-8 (`make final` from an empty build
-folder on 8 threads), had reached its ECO round when this commit was made. Its routed
-database read -38.2 ps of setup and +0.7 ps of hold at SS after extraction, with 7 router
-markers, and the ECO round's repair sessions then gave +4.0 ps of setup at SS and at least
-+5.2 ps of hold at FF by estimate. At the same points run full-5 read -36.2 ps and +5.2
-ps, and run release-2 -6.7 ps and +5.3 ps. After the reroute they read -41.5 ps and -4.6
-ps, and their Vt stages took both to +20 ps. No sign-off run has judged release 1.6's
-layout, so no sign-off figure of it is claimed here, and the run record (Villarrica-WCB
-runs, release-8) gives the figures of the stages that ran. Release-8 ran at commit
-4c5a308. The current RTL writes one loop of the snoop responder over a local copy, which
-Icarus Verilog needs for the four-state check, and synthesises to the same netlist byte
-for byte, so the stages of release-8 are those of the current commit. `make signoff`
-builds the layout and then runs the views, `signoff run signoff/wcb.toml`, the own checks
-with their bad inputs and the hand-off reports. On this machine the flow to the final
-database and views took 3 h 28 min in run release-5, and the stages of release-8 ran
+folder on 8 threads), was stopped in its ECO round's reroute when this commit was made.
+Its routed database read -38.2 ps of setup and +0.7 ps of hold at SS after extraction,
+with 7 router markers, and the ECO round's repair sessions then gave +4.0 ps of setup at
+SS and at least +5.2 ps of hold at FF by estimate. At the same points run full-5 read
+-36.2 ps and +5.2 ps, and run release-2 -6.7 ps and +5.3 ps. After the reroute they read
+-41.5 ps and -4.6 ps, and their Vt stages took both to +20 ps. No sign-off run has judged
+release 1.6's layout, so no sign-off figure of it is claimed here, and the run record
+(Villarrica-WCB runs, release-8) gives the figures of the stages that ran. Release-8 ran
+at commit 4c5a308. The current RTL writes one loop of the snoop responder over a local
+copy, which Icarus Verilog needs for the four-state check, and synthesises to the same
+netlist byte for byte, so the stages of release-8 are those of the current commit. `make
+signoff` builds the layout and then runs the views, `signoff run signoff/wcb.toml`, the
+own checks with their bad inputs and the hand-off reports. On this machine the flow to the
+final database and views took 3 h 28 min in run release-5, and the stages of release-8 ran
 slower (its tree stage took 67 minutes, where release-7's took 23).
 
 The latest signed-off database is that of release 1.5 (tag v1.5, run release-7), whose RTL
