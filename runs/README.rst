@@ -40,6 +40,7 @@ eco3-1     12c39ff     ECO sign-off    +7.6       0             +5.2    0       
 eco3-2     12c39ff     ECO route       n/a        n/a           n/a     0         n/a    8,479.0     64,589
 release-7  6a206d9     ECO sign-off    +7.6       0             +5.2    0         0      8,479.0     64,589
 release-8  575ac64     sign-off        -75.1      -21.04        +3.8    0         5      8,673.6     65,822
+release-9  1f9e944     ECO route, cut  n/a        n/a           n/a     0         n/a    n/a         n/a
 =========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
 
 The RTL runs of the testbench, the sign-off checks and the project's own checks are
@@ -245,6 +246,9 @@ grt-ra        575ac64     global route alone on release-8's     setup WNS -61.3 
 so-r8         575ac64     make signoff-release on release-8     SIGNOFF FAIL: slack (setup -75.1 ps at SS),
                                                                 electrical (slews up to 379 ps), record; hold
                                                                 +3.8 ps at FF; own checks pass, bad inputs fail
+margins-1     (unsaved)   ECO sessions on release-8's routing   -26.4 ps by estimate after the SS session (889
+                          with 20 ps setup and 25% slew         cells), -36.2 ps before the reroute's global
+                          margins                               route (-17.7 ps in release-9); stopped
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final
@@ -307,6 +311,8 @@ The records below give the cause and the fix of each deciding run.
   sign-off; placement picture ``release_8_placement.png`` (the placement stage's picture,
   reduced to 64 colours) and routed picture ``release_8_routed.png`` (``scripts/layout_picture.tcl``
   on the final database, reduced to 64 colours).
+- ``release_9.rst``: the ECO round with the resistance-aware reroute on release-8's
+  routing, cut in its detailed route, and the margins trial beside it.
 - ``eco_1.rst``: ECO 1, the snoop counter, made on release-4's database, its route, Vt and
   rail stages, its sign-off from a clean clone and the release run of release 1.3; picture
   of the new cells ``eco_1.png`` (``eco/scripts/eco_picture.tcl``).
