@@ -35,11 +35,12 @@ ECO_SETUP_MARGIN_PS     := 5
 ECO_HOLD_MARGIN_FF_PS   := 5
 ECO_HOLD_MARGIN_SS_PS   := 3
 ECO_ITERATIONS          := 1000
-# 1: the block is routed again from a new global route; 0: the changed nets
-# are routed around the other nets' wires, which stay as they were routed.
-# With 0 the router kept no corner spacing to the held wires (105 markers of
-# the routing check in run release-1), so 1 is the default.
-ECO_REROUTE             := 1
+# 2: the nets that the repair left alone keep the routing stage's wires as
+# FIXED, and the router routes the others around them; 1: the block is
+# routed again from a new global route; 0: the changed nets are routed around
+# the other nets' wires made special, against which the router kept no corner
+# spacing (105 markers of the routing check in run release-1).
+ECO_REROUTE             := 2
 ECO_HOLD_ITERATIONS     := 20
 
 # The Vt stage aims at 20 ps of setup at SS, because SRAM paths are timed on a
@@ -83,6 +84,7 @@ ROUTE_INPUTS             = $(BACKEND_OUT)/4_cts.odb $(BACKEND_SCRIPTS)/route.tcl
 ECO_INPUTS               = $(BACKEND_OUT)/5_route.odb $(BACKEND_OUT)/5_route_drc.rpt $(BACKEND_SCRIPTS)/eco.tcl \
                            $(BACKEND_SCRIPTS)/reference_delays.tcl $(BACKEND_SCRIPTS)/eco_hold_def.py \
                            $(BACKEND_SCRIPTS)/eco_hold_route.tcl $(BACKEND_SCRIPTS)/eco_hold_db.tcl \
+                           $(BACKEND_SCRIPTS)/eco_keep_wires.py \
                            $(BACKEND_FUNC_SDC) $(BACKEND_SHIFT_SDC) $(BACKEND_VIEWS) $(BACKEND_PLATFORM)/rcx_patterns.rules \
                            $(filter %.lef,$(BACKEND_KIT_SOURCES))
 ECO_FIX_INPUTS           = $(BACKEND_OUT)/5_eco.odb $(BACKEND_OUT)/5_eco_drc.rpt $(BACKEND_SCRIPTS)/eco_hold_def.py \
@@ -209,11 +211,15 @@ $(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/stamps/5_route
 # routing stage's wires, clock nets among them, and the changed nets and
 # those named by the routing stage's markers are routed around them in a
 # session read from DEF (eco_hold_def.py, eco_hold_route.tcl). With
-# ECO_REROUTE = 1 a fourth session, at SS in the functional mode, changes no
-# cell and routes the whole block again (eco.tcl, Routing).
+# ECO_REROUTE = 1 or 2 a fourth session, at SS in the functional mode,
+# changes no cell and routes the block (eco.tcl, Routing): all of it with 1,
+# and with 2 every net but those whose wires eco_keep_wires.py copied from
+# the routing stage as FIXED. The same script makes them ROUTED afterwards
+# and stops if one differs from the routing stage's wire.
 ECO_ENV                  = ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" ROUTE_DRT_ITERATIONS=$(ROUTE_DRT_ITERATIONS) \
                            ECO_ITERATIONS=$(ECO_ITERATIONS) \
-                           ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
+                           ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_KEEP=0
+ECO_KEEP_RUN             = openroad -python -no_splash -exit $(BACKEND_SCRIPTS)/eco_keep_wires.py
 ECO_HOLD_DIR             = $(BACKEND_OUT)/eco_hold
 ECO_HOLD_ENV             = HOLD_LEFS="$(filter %.lef,$(BACKEND_KIT_SOURCES))" HOLD_NETS=$(ECO_HOLD_DIR)/held.txt \
                            HOLD_DRC=$(BACKEND_OUT)/5_eco_drc.rpt
@@ -231,7 +237,18 @@ $(BACKEND_OUT)/5_eco.odb: $(BACKEND_OUT)/stamps/5_eco
 	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ff ECO_MODE=func ECO_SDC=$(BACKEND_FUNC_SDC) ECO_SETUP=0 ECO_REPAIR=1 ECO_ROUTE=0 \
 	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_FF_PS) ECO_INPUT=5_eco_shift ECO_OUTPUT=5_eco_ff ECO_SPEF=5_eco_ss.spef \
 	    $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_ff.log $(BACKEND_SCRIPTS)/eco.tcl
-ifeq ($(ECO_REROUTE),1)
+ifeq ($(ECO_REROUTE),2)
+	rm -rf $(ECO_HOLD_DIR)
+	$(ECO_KEEP_RUN) keep $(BACKEND_OUT)/5_route.odb $(BACKEND_OUT)/5_eco_ff.odb $(BACKEND_OUT)/5_route_drc.rpt \
+	    $(BACKEND_OUT)/5_eco_kept.odb $(BACKEND_OUT)/5_eco_kept.txt 2>&1 | tee $(BACKEND_OUT)/logs/5_eco_keep.log
+	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ss ECO_MODE=func ECO_SDC=$(BACKEND_FUNC_SDC) ECO_SETUP=0 ECO_REPAIR=0 ECO_ROUTE=1 \
+	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_SS_PS) ECO_INPUT=5_eco_kept ECO_OUTPUT=5_eco_reroute ECO_SPEF=5_eco_ss.spef \
+	    ECO_KEEP=1 $(BACKEND_RUN) -log $(BACKEND_OUT)/logs/5_eco_reroute.log $(BACKEND_SCRIPTS)/eco.tcl
+	$(ECO_KEEP_RUN) release $(BACKEND_OUT)/5_eco_reroute.odb $(BACKEND_OUT)/5_route.odb $(BACKEND_OUT)/5_eco_kept.txt \
+	    $(BACKEND_OUT)/5_eco_released.odb 2>&1 | tee $(BACKEND_OUT)/logs/5_eco_release.log
+	cp $(BACKEND_OUT)/5_eco_reroute_drc.rpt $(BACKEND_OUT)/5_eco_drc.rpt
+	cp $(BACKEND_OUT)/5_eco_released.odb $@
+else ifeq ($(ECO_REROUTE),1)
 	rm -rf $(ECO_HOLD_DIR)
 	env $(BACKEND_ENV) $(ECO_ENV) ECO_CORNER=ss ECO_MODE=func ECO_SDC=$(BACKEND_FUNC_SDC) ECO_SETUP=0 ECO_REPAIR=0 ECO_ROUTE=1 \
 	    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_SS_PS) ECO_INPUT=5_eco_ff ECO_OUTPUT=5_eco_reroute ECO_SPEF=5_eco_ss.spef \
@@ -270,7 +287,7 @@ ECO_FIX_DIR              = $(BACKEND_OUT)/eco_fix
 $(BACKEND_OUT)/5_eco_fixed.odb: $(BACKEND_OUT)/stamps/5_eco_fix
 	@mkdir -p $(BACKEND_OUT)/logs
 	rm -f $@ && rm -rf $(ECO_FIX_DIR)
-	if [ "$(ECO_REROUTE)" = 1 ] || ! grep -q '^violation type:' $(BACKEND_OUT)/5_eco_drc.rpt; then \
+	if [ "$(ECO_REROUTE)" != 0 ] || ! grep -q '^violation type:' $(BACKEND_OUT)/5_eco_drc.rpt; then \
 	    cp $(BACKEND_OUT)/5_eco_drc.rpt $(BACKEND_OUT)/5_eco_fixed_drc.rpt; \
 	    cp $(BACKEND_OUT)/5_eco.odb $@; \
 	    echo "eco-fix: no second round" > $(BACKEND_OUT)/logs/5_eco_fix_merge.log; \

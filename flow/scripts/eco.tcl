@@ -54,13 +54,18 @@ if {$::env(ECO_SPEF) eq ""} {
 # Without wires the repair estimates changed nets from the placement. Every
 # net gets an estimate first, and the extraction then replaces it on every
 # net that existed when the block was routed, so only new nets keep it.
+#
+# With ECO_KEEP = 1 the input holds only the FIXED wires that
+# eco_keep_wires.py copied from the routing stage, and they stay.
 set removed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
+if {!$::env(ECO_KEEP)} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
     }
 }
 puts "eco: wires of $removed nets removed"
@@ -149,12 +154,13 @@ set after_hold  [sta::worst_slack_cmd min]
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# The router does not route changed nets alone on a routed database: with
-# the other nets' wires kept, it assigned tracks to every guide again and
-# stopped with 10,247 broken nets (trial on run clean-2). A last session
-# therefore routes the whole block again from a new global route, at SS in
-# the functional mode, with the layers, adjustments and passes of the
-# routing stage.
+# The detailed router rips up and moves any wire that is not FIXED, so a
+# routed database cannot be given to it with only the changed nets open (a
+# trial on run clean-2 stopped with 10,247 broken nets). A last session at SS
+# in the functional mode, which changes no cell, therefore routes either the
+# whole block again (ECO_KEEP = 0) or, with ECO_KEEP = 1, only the nets whose
+# wires eco_keep_wires.py did not copy from the routing stage as FIXED. The
+# router checks its new wires against the FIXED ones.
 #
 # The global route runs with -resistance_aware, with the SS corner loaded,
 # the routing stage's extraction on the nets that it routed and placement

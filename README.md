@@ -185,7 +185,7 @@ The main make targets are listed below.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | netlist and databases in `build/flow/`, each stage rerun only when the content of its inputs changes |
 | `make cts`, `make route`, `make final`, `make views` | scan chains, clock tree with hold sessions, routing, GDS and hand-off views in `build/backend/` and `build/views/` |
-| `make eco`, `make eco-fix`, `make vt` | repair of the routed database at SS and FF, then a full reroute at SS from a resistance-aware global route (`5_eco.odb`), or with `ECO_REROUTE=0` a route of the changed nets around the held wires of the others and a second round for the nets under the first round's markers (`5_eco_fixed.odb`), then Vt swaps without rerouting (`5_vt.odb`), which `make final` reads |
+| `make eco`, `make eco-fix`, `make vt` | repair of the routed database at SS and FF, then a route at SS from a resistance-aware global route of the nets that the repair changed, around the routing stage's wires of the others kept as FIXED (`5_eco.odb`), or with `ECO_REROUTE=1` a full reroute, or with `ECO_REROUTE=0` a route of the changed nets around the held wires of the others and a second round for the nets under the first round's markers (`5_eco_fixed.odb`), then Vt swaps without rerouting (`5_vt.odb`), which `make final` reads |
 | `make checks`, `make check-bad-inputs` | the project's own checks on the final database and on the RTL, and each own check on its bad input |
 | `make check-sram-derate` | the SRAM's setup and hold check at two inputs in each mode's SDC on the synthesised netlist, which must read 55 ps; with `-bad-input` on the `func` SDC without its check derate |
 | `make snoops-wrap`, `make status3-source` | the SNOOPS wrap case with a count deposited near 2^32, and the monitor of STATUS[3]'s source against the west port's gate in the registers and resets runs; with `-bad-input` each on its planted fault (counter bit 31 stuck at 0, the copy one `clk_core` cycle late) |
