@@ -121,6 +121,11 @@ if {$::env(ECO_REPAIR) && $::env(ECO_SETUP)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 \
         -max_iterations $::env(ECO_ITERATIONS)
 }
+# Slew is repaired at FF too, because in run release-8 sign-off found pins
+# over the limit at FF and TT only (a BUFx10 net of 38 loads, 334 ps at FF).
+if {$::env(ECO_REPAIR) && $corner eq "ff" && $mode eq "func"} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 if {$::env(ECO_REPAIR)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 15
 }
