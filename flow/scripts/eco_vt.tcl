@@ -136,17 +136,17 @@ foreach inst [$block getInsts] {
     dict set master_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# A cell that may take the flavour next along the given order: a
-# combinational standard cell off the clock network, neither protected nor
-# dont-touch.
-proc next_flavour {block name order} {
+# A cell that may take the flavour next along the given order: a standard
+# cell off the clock network, neither protected nor dont-touch, and
+# combinational unless a register is asked for.
+proc next_flavour {block name order {register 0}} {
     global protected dont_touch
     if {[dict exists $protected $name] || [dict exists $dont_touch $name]} { return "" }
     if {[string match {clk*} $name] || [string match {clock_*} $name]} { return "" }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { return "" }
     set master [$inst getMaster]
-    if {[$master isSequential] || [$master getType] ne "CORE"} { return "" }
+    if {[$master getType] ne "CORE" || [$master isSequential] != $register} { return "" }
     if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} { return "" }
     if {![dict exists $order $flavour]} { return "" }
     set target [flavourless [$master getName]]_ASAP7_75t_[dict get $order $flavour]
@@ -176,7 +176,10 @@ proc path_cell_delays {end} {
 # ----------------------------------------------------------------------------
 # Along each path that misses the margin, the cell with the largest delay
 # that has a faster flavour (RVT to LVT to SLVT) is swapped, one cell a
-# path a round, until no path misses or none has such a cell left.
+# path a round, until no path misses or none has such a cell left. A path
+# whose combinational cells are all SLVT swaps its capture register, for
+# the shorter setup time, and then its launch register. Their hold at FF is
+# judged by the FF session after.
 set faster {R L L SL}
 if {$::env(VT_SETUP)} {
     set margin [expr {$::env(VT_SETUP_MARGIN_PS) * 1e-12}]
@@ -188,13 +191,31 @@ if {$::env(VT_SETUP)} {
         foreach end $ends {
             set best ""
             set best_delay -1
+            set touched 0
             foreach {name delay} [path_cell_delays $end] {
-                if {[dict exists $swapped_now $name]} { set best ""; break }
+                if {[dict exists $swapped_now $name]} { set touched 1; break }
                 if {[next_flavour $block $name $faster] eq ""} continue
                 if {$delay > $best_delay} { set best $name; set best_delay $delay }
             }
-            if {$best eq ""} continue
-            replace_cell $best [next_flavour $block $best $faster]
+            if {$touched} continue
+            set target ""
+            if {$best ne ""} {
+                set target [next_flavour $block $best $faster]
+            } else {
+                foreach pin [list [get_property $end endpoint] [get_property $end startpoint]] {
+                    set cell [get_cells -quiet -of_objects $pin]
+                    if {$cell eq ""} continue
+                    set name [get_full_name $cell]
+                    if {[dict exists $swapped_now $name]} break
+                    set target [next_flavour $block $name $faster 1]
+                    if {$target ne ""} {
+                        set best $name
+                        break
+                    }
+                }
+            }
+            if {$target eq ""} continue
+            replace_cell $best $target
             dict set swapped_now $best 1
         }
         puts [format "vt: setup round %d, %d paths under the margin, %d swaps, WNS %s ps" $round \
