@@ -141,9 +141,14 @@ foreach inst [$block getInsts] {
 # combinational unless a register is asked for.
 proc next_flavour {block name order {register 0}} {
     global protected dont_touch
-    if {[dict exists $protected $name] || [dict exists $dont_touch $name]} { return "" }
     if {[string match {clk*} $name] || [string match {clock_*} $name]} { return "" }
-    set inst [$block findInst $name]
+    # The timer gives names without the database's escapes, which the
+    # registers' bit indices carry.
+    set escaped [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+    foreach key [list $name $escaped] {
+        if {[dict exists $protected $key] || [dict exists $dont_touch $key]} { return "" }
+    }
+    set inst [$block findInst $escaped]
     if {$inst eq "NULL"} { return "" }
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [$master isSequential] != $register} { return "" }
