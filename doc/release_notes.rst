@@ -51,25 +51,36 @@ ECO 3. The new layout carries no spare cells.
 1.2 Runs and sign-off
 ---------------------
 
-Release 1.6 is not signed off yet. Its RTL, bench and constraints are those of this
-commit. Its sign-off command checks that judge the RTL and bench (lock, design, bench,
-coverage, mutants and faults) pass in CI (runs ci-13 and ci-14), with 12 bench runs, 29 of
-30 mutants (20 of 20 in control) and 23 of 23 planted faults. Its layout, run release-8,
-reached its final database with setup at SS 75.1 ps short (Villarrica-WCB runs,
-release-8): the ECO round's full reroute put long nets of the snoop lookup on detours in
-M2 and M3. Its sign-off printed ``SIGNOFF FAIL wcb (not signed off): 26 passed; failed:
-slack, electrical, record``, with hold met at every corner and every own check passing.
-The ECO stage now reroutes at SS from a resistance-aware global
-route, which no run has yet taken to a routed database. The latest signed-off release is
-1.5.
+Release 1.6 is signed off on run release-11 (Villarrica-WCB runs, release-10). Its RTL,
+bench and constraints are those of this commit, and its layout is a new run of the flow
+from an empty build folder, which replaces the ECO chain of releases 1.3 to 1.5. Its ECO
+round keeps the routing stage's wires of every net that the repair left alone and routes
+only the others, and its Vt stage swaps registers too. The sign-off command printed
+``SIGNOFF PASS wcb: 29 passed`` on the final database, with the record check writing the
+run's figures. The figures below come from that run.
+
+=============================  ==========================================================
+figure                         value
+=============================  ==========================================================
+setup, ``func``                +5.9 ps at SS, +116.2 ps at FF
+hold, ``func``                 +12.2 ps at SS, +5.3 ps at FF
+SRAM clock pins, checks at     hold +7.0 ps at FF, setup +46.4 ps at SS (estimates, on the
+55 ps                          SRAM's derated typical view)
+router and DRC markers         0 and 0
+cell area, wire length         8,673.6 um2, 617,567 um
+power, static IR drop          45.71 mW, 2.564% (with 1.2 mW per SRAM, an estimate)
+bench, mutants, faults         16 of 16, 29 of 30 (20 of 20 in control), 23 of 23
+=============================  ==========================================================
+
+The first layout of this RTL, run release-8, missed setup at SS by 75.1 ps after the ECO
+round's full reroute put long nets of the snoop lookup on detours in M2 and M3.
 
 1.3 Open points
 ---------------
 
-- The layout's setup at SS, and so its sign-off, its views and its hand-off reports (skew
-  schedule, hold budget, integration tables, and the SRAM-input slacks against the 55 ps
-  check), wait for a run of the flow with the new routing session.
 - The new layout carries no spare cells, and ID reads 0x5743_4203 as in release 1.5.
+- The Vt stage's own margins, 20 ps of setup at SS and 6 ps of hold at FF, are not
+  reached (27 paths under 20 ps, hold +5.3 ps); sign-off's limits are met.
 - ``status3_reads_control_enable.patch`` is no longer a listed fault, since after the
   first mend it differs from the RTL only inside a joint reset.
 - The bench's limits on the new checks are listed in the testbench README, section 4.

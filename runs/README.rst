@@ -10,38 +10,40 @@ SS corner (0.63 V, 100 C) with 5% OCV and the SDC's uncertainty, ideal clocks be
 clock tree, and estimated parasitics from the placement. Area is standard-cell area
 without macros, taps or fill.
 
-=========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
-run        commit      stage reached   WNS (ps)   TNS (ns)      hold    overflow  DRC    area (um2)  instances
-=========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
-place-a    (unsaved)   placement       -713.4     not kept      n/a     0         n/a    not kept    89,423
-place-b    (unsaved)   placement       -12.5      -0.55         n/a     0         n/a    7,564.5     61,102
-place-c    a0d0e06     placement       -33.7      -10.17        n/a     0         n/a    7,612.9     62,080
-place-d    4aa5404     placement       -37.8      -4.39         n/a     0         n/a    7,643.2     62,491
-route-b2   8226b3c     GDS, views      -122.0     -18.6         -36.3   0         0      8,365.0     64,110
-clean-1    080a5d8     sign-off        -23.1      -0.51         -22.2   0         0      8,185.9     61,230
-clean-2    9f6b9be     sign-off        -26.8      -1.02         -24.9   0         34     8,209.9     61,548
-full-3a    0bf3cab     sign-off        -42.1      -0.78         -0.6    0         3      8,286.9     62,668
-full-3b    dc5b4ee     sign-off        -21.0      -0.40         +2.3    0         0      8,286.9     62,668
-full-3c    449a03e     sign-off        +5.4       0             +2.3    0         0      8,286.9     62,668
-full-4     0a1b733     sign-off        +5.1       0             +2.4    0         0      8,286.9     62,668
-full-5     843813d     sign-off        +20.0      0             +3.7    0         0      8,286.9     62,668
-release-1  e2948c4     sign-off        +20.0      0             +5.1    0         105    8,330.6     63,278
-release-2  321c4f1     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
-release-3  1908348     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
-release-4  a60422f     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
-eco1-2     b3be4c5     ECO sign-off    +7.7       0             +5.2    0         2      8,390.1     63,773
-eco1-3     ab61a33     ECO sign-off    +7.7       0             +5.2    0         0      8,390.1     63,773
-release-5  944c917     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
-eco2-1     4430ac7     ECO sign-off    +7.7       0             +5.2    0         172    8,479.0     64,589
-eco2-2     944c917     ECO sign-off    +7.7       0             +5.2    0         209    8,479.0     64,589
-eco2-4     5a6a4e1     ECO route       n/a        n/a           n/a     0         0      8,479.0     64,589
-release-6  8e377fb     ECO sign-off    +7.6       0             +5.2    0         0      8,479.0     64,589
-eco3-1     12c39ff     ECO sign-off    +7.6       0             +5.2    0         0      8,479.0     64,589
-eco3-2     12c39ff     ECO route       n/a        n/a           n/a     0         n/a    8,479.0     64,589
-release-7  6a206d9     ECO sign-off    +7.6       0             +5.2    0         0      8,479.0     64,589
-release-8  575ac64     sign-off        -75.1      -21.04        +3.8    0         5      8,673.6     65,822
-release-9  1f9e944     ECO route, cut  n/a        n/a           n/a     0         n/a    n/a         n/a
-=========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
+==========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
+run         commit      stage reached   WNS (ps)   TNS (ns)      hold    overflow  DRC    area (um2)  instances
+==========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
+place-a     (unsaved)   placement       -713.4     not kept      n/a     0         n/a    not kept    89,423
+place-b     (unsaved)   placement       -12.5      -0.55         n/a     0         n/a    7,564.5     61,102
+place-c     a0d0e06     placement       -33.7      -10.17        n/a     0         n/a    7,612.9     62,080
+place-d     4aa5404     placement       -37.8      -4.39         n/a     0         n/a    7,643.2     62,491
+route-b2    8226b3c     GDS, views      -122.0     -18.6         -36.3   0         0      8,365.0     64,110
+clean-1     080a5d8     sign-off        -23.1      -0.51         -22.2   0         0      8,185.9     61,230
+clean-2     9f6b9be     sign-off        -26.8      -1.02         -24.9   0         34     8,209.9     61,548
+full-3a     0bf3cab     sign-off        -42.1      -0.78         -0.6    0         3      8,286.9     62,668
+full-3b     dc5b4ee     sign-off        -21.0      -0.40         +2.3    0         0      8,286.9     62,668
+full-3c     449a03e     sign-off        +5.4       0             +2.3    0         0      8,286.9     62,668
+full-4      0a1b733     sign-off        +5.1       0             +2.4    0         0      8,286.9     62,668
+full-5      843813d     sign-off        +20.0      0             +3.7    0         0      8,286.9     62,668
+release-1   e2948c4     sign-off        +20.0      0             +5.1    0         105    8,330.6     63,278
+release-2   321c4f1     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
+release-3   1908348     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
+release-4   a60422f     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
+eco1-2      b3be4c5     ECO sign-off    +7.7       0             +5.2    0         2      8,390.1     63,773
+eco1-3      ab61a33     ECO sign-off    +7.7       0             +5.2    0         0      8,390.1     63,773
+release-5   944c917     sign-off        +20.3      0             +4.5    0         0      8,330.6     63,278
+eco2-1      4430ac7     ECO sign-off    +7.7       0             +5.2    0         172    8,479.0     64,589
+eco2-2      944c917     ECO sign-off    +7.7       0             +5.2    0         209    8,479.0     64,589
+eco2-4      5a6a4e1     ECO route       n/a        n/a           n/a     0         0      8,479.0     64,589
+release-6   8e377fb     ECO sign-off    +7.6       0             +5.2    0         0      8,479.0     64,589
+eco3-1      12c39ff     ECO sign-off    +7.6       0             +5.2    0         0      8,479.0     64,589
+eco3-2      12c39ff     ECO route       n/a        n/a           n/a     0         n/a    8,479.0     64,589
+release-7   6a206d9     ECO sign-off    +7.6       0             +5.2    0         0      8,479.0     64,589
+release-8   575ac64     sign-off        -75.1      -21.04        +3.8    0         5      8,673.6     65,822
+release-9   1f9e944     ECO route, cut  n/a        n/a           n/a     0         n/a    n/a         n/a
+release-10  a60346f     final, Vt       -2.1       -0.002        +5.3    0         0      8,673.6     65,822
+release-11  b541fb9     sign-off        +5.9       0             +5.3    0         0      8,673.6     65,822
+==========  ==========  ==============  =========  ============  ======  ========  =====  ==========  =========
 
 The RTL runs of the testbench, the sign-off checks and the project's own checks are
 listed in the next table.
@@ -249,6 +251,15 @@ so-r8         575ac64     make signoff-release on release-8     SIGNOFF FAIL: sl
 margins-1     (unsaved)   ECO sessions on release-8's routing   -26.4 ps by estimate after the SS session (889
                           with 20 ps setup and 25% slew         cells), -36.2 ps before the reroute's global
                           margins                               route (-17.7 ps in release-9); stopped
+ci-16         a60346f     .ci/run from a clean clone, empty     8 passed in 1,012 s (synthesis 109 s, placement
+                          HOME, beside run release-10's         lane 903 s, function lane 643 s, RTL checks
+                          detailed route                        263 s)
+ci-17         cd2537a     .ci/run, the same, beside run         8 passed in 1,516 s (synthesis 174 s, placement
+                          release-11's Vt and final stages      lane 1,342 s, function lane 965 s, RTL checks
+                                                                401 s)
+so-r11        b541fb9     signoff run --record on release-11,   SIGNOFF PASS, 29 passed; setup +5.9 ps at SS,
+                          beside the own checks, then make      hold +5.3 ps at FF; every own check passes and
+                          handoff                               each bad input fails; views within 0.3 ps
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final
@@ -313,6 +324,10 @@ The records below give the cause and the fix of each deciding run.
   on the final database, reduced to 64 colours).
 - ``release_9.rst``: the ECO round with the resistance-aware reroute on release-8's
   routing, cut in its detailed route, and the margins trial beside it.
+- ``release_10.rst``: runs release-10 and release-11, the ECO round that keeps the
+  routing stage's wires of the nets that its repair left alone, the Vt walk that swaps
+  registers, and the sign-off of release 1.6; routed picture ``release_11_routed.png``
+  (``scripts/layout_picture.tcl`` on the final database, reduced to 64 colours).
 - ``eco_1.rst``: ECO 1, the snoop counter, made on release-4's database, its route, Vt and
   rail stages, its sign-off from a clean clone and the release run of release 1.3; picture
   of the new cells ``eco_1.png`` (``eco/scripts/eco_picture.tcl``).

@@ -2,26 +2,26 @@ name,figure,value
 wcb,bench_full_line_cycles,8.22
 wcb,bench_ingress_to_request_cycles,4
 wcb,bench_partial_line_cycles,17.36
-wcb,bench_random_line_cycles,12.06
+wcb,bench_random_line_cycles,11.71
 wcb,bench_sets_per_bank,8
 wcb,bench_snoop_to_data_cycles,5
 wcb,bench_snoop_to_response_cycles,3
-wcb,cell_area_um2,8330.57
+wcb,cell_area_um2,8673.64
 wcb,core_area_um2,22025.4
 wcb,die_area_um2,23352.3
 wcb,excepted_endpoints,20
 wcb,exceptions,8
 wcb,full_line_cycles_at_16_sets,4.11
-wcb,hold_slack_ns,0.00372
+wcb,hold_slack_ns,0.00527
 wcb,max_delays_ns,1
 wcb,outline_aspect,1.49466
 wcb,partial_line_cycles_at_16_sets,8.68
 wcb,period_ns,1
-wcb,power_mw,45.4602
-wcb,setup_slack_ns,0.020044
-wcb,synth_cells,51927
-wcb,timed_endpoints,37701
-wcb,wire_length_um,565647
+wcb,power_mw,45.706
+wcb,setup_slack_ns,0.005904
+wcb,synth_cells,53598
+wcb,timed_endpoints,38001
+wcb,wire_length_um,617567
 wcb_eco1,bench_full_line_cycles,8.22
 wcb_eco1,bench_ingress_to_request_cycles,4
 wcb_eco1,bench_partial_line_cycles,17.36

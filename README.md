@@ -28,18 +28,18 @@ by ECO, and it mends three faults of release 1.5:
   them by 10%. Both modes' SDC now raise them from 50 ps to 55 ps.
 
 Release 1.6 is laid out by a new run of the flow on this RTL, which replaces the ECO chain
-of releases 1.3 to 1.5 (section 3). The ECOs' patches are part of `rtl/`, `tb/`, `model/`
+of releases 1.3 to 1.5, and is signed off (section 3). The ECOs' patches are part of `rtl/`, `tb/`, `model/`
 and `tests/cases/`, and their scripts, patches and sign-off configurations stay in `eco/`
 and `signoff/` as the record of those releases, outside the build and CI. They run at
 commit c2e3e81 (tag v1.5). The history of every release is given in the Villarrica-WCB
 Release Notes.
 
-The picture below shows the die of run release-8, the first layout of release 1.6, from its
-final database (`scripts/layout_picture.tcl`, supply nets hidden). That layout misses setup
-at SS (section 3). The routing hides the 18 SRAMs, which the same run's placement picture
-(`runs/release_8_placement.png`) shows as light green blocks.
+The picture below shows the die of run release-11, the signed-off layout of release 1.6,
+from its final database (`scripts/layout_picture.tcl`, supply nets hidden). The routing
+hides the 18 SRAMs, which the placement picture of run release-8, whose placement is the
+same, shows as light green blocks (`runs/release_8_placement.png`).
 
-<img src="runs/release_8_routed.png" width="240" alt="Routed die of run release-8">
+<img src="runs/release_11_routed.png" width="240" alt="Routed die of run release-11">
 
 ## 2 Targets and results
 
@@ -68,9 +68,8 @@ run is listed in the run table (Villarrica-WCB runs, section 1).
 | STATUS[3] source | the copy that gates the west port | equal mid-cycle in the registers and resets runs; the copy one `clk_core` cycle late fails | ci-13 |
 | SRAM setup and hold checks | 50 ps derated by 10% in both modes' SDC | 55 ps at `wen_in` and `waddr_in[0]` in `func` and `shift`; the `func` SDC without its check derate reads 50 ps and fails | ci-14 |
 
-The layout figures of release 1.6 come from run release-8 (section 3), whose state is given
-there. The figures of the signed-off release 1.5 are in the Villarrica-WCB Release Notes,
-section 2.
+The layout figures of release 1.6 come from run release-11 (section 3). The figures of
+release 1.5 are in the Villarrica-WCB Release Notes, section 2.
 
 The SRAM has a typical view only. Its delays at SS and FF are the typical ones with a 10%
 derate, and its setup and hold checks are raised by 10%, so the slack of every path into and
@@ -79,47 +78,40 @@ so the power and the IR drop rest on that assumption until the real SRAM's figur
 
 ## 3 Sign-off status
 
-Release 1.6 is not signed off. Its layout, run release-8 (`make final` from an empty build
-folder on 8 threads, carried on once from its kept stages), reached its final database
-with setup at SS 75.1 ps short of the clock (TNS -21.0 ns) and 5 router markers, shorts on
-M3 to rail vias. Its routed database had read -38.2 ps, and the ECO round's repair took
-that to +4.0 ps by estimate, but the ECO's full reroute laid long nets of the snoop lookup,
-which the routing stage had run straight on M6, round detours on M2 and M3 with 3.3 to 4.5
-times their resistance, and setup at SS fell to -122.6 ps. The Vt stage recovered 47 ps
-and then found no cell left to swap on the worst paths. The ECO round and the later
-stages ran at commit 575ac64, whose RTL synthesises to release-8's netlist byte for byte.
-`make signoff-release` on that database printed `SIGNOFF FAIL wcb (not signed off): 26
-passed; failed: slack, electrical, record`: setup at SS in `func` (-75.1 ps, 659
-endpoints), slews over 320 ps at up to 18 pins a corner (worst 379.0 ps), and the record
-figures that moved with them. Hold passed at every corner (+3.8 ps at FF), as did DRC,
-LVS, routing, IR drop (2.565%), the bench, mutants and the 23 planted faults, and every own
-check passed beside it. At the SRAMs' clock pins, counting the input checks now at 55 ps
-and the paths that each pin launches, the worst hold slack on that layout is +9.4 ps at FF
-and the worst setup slack +24.5 ps at SS.
+Release 1.6 is signed off on run release-11. Its stages up to the ECO round are those of
+run release-10, `make signoff` from an empty build folder on 8 threads, whose placement,
+tree and routing gave release-8's figures to the last digit. Its ECO round keeps the
+routing stage's wires of every net that the repair left alone and routes only the others
+around them (`ECO_REROUTE=2`), and its Vt stage may swap registers as well as gates
+(Villarrica-WCB runs, release-10). `signoff run signoff/wcb.toml --record` on its final
+database printed `SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, record`, and every own check passed beside it with each bad input failing.
 
-The ECO stage now reroutes in a session of its own at SS with a resistance-aware global
-route. On release-8's repaired database the global route's own timing read +0.8 ps with
-it and -61.3 ps without, on placement estimates (Villarrica-WCB runs, release-8, section
-3), but no run of the
-flow has yet taken that change to a routed database. The next run keeps the stages up to
-routing, whose inputs are unchanged, and starts again at the ECO round: about 3 h to the
-final database on this machine, and an hour more for `make signoff-release`. The skew
-schedule, hold budget and integration tables in `doc/` are still those of the earlier
-releases, since they are copied into `doc/` only from a signed-off run.
+| figure | value | run |
+|---|---|---|
+| setup, `func` | +5.9 ps at SS, +86.2 ps at TT, +116.2 ps at FF | release-11 |
+| hold, `func` | +12.2 ps at SS, +10.3 ps at TT, +5.3 ps at FF | release-11 |
+| setup and hold, `shift` | setup +870.9 ps or more, hold +5.3 ps at FF | release-11 |
+| router and DRC markers | 0 and 0 | release-11 |
+| placed cells, cell area | 65,822, 8,673.6 um2 | release-11 |
+| wire length | 617,567 um | release-11 |
+| power, static IR drop | 45.71 mW, 2.564% | release-11 |
+| hold buffers | 228.0 um2, 2.63% of cell area | release-11 |
+| worst SRAM clock-pin slack, checks at 55 ps | hold +7.0 ps at FF, setup +46.4 ps at SS | release-11 |
 
-The latest signed-off database is that of release 1.5 (tag v1.5, run release-7), whose RTL
-holds the three faults that release 1.6 mends. Its slack at the SRAM inputs was taken
-against a 50 ps check, without the 10% derate.
+The ECO round's routing took 40.5 minutes against 2 h 34 min for release-8's full reroute,
+and setup on the extraction after it read -23.4 ps against -122.6 ps. The skew schedule,
+hold budget and integration tables in `doc/` are those of run release-11. The record check
+wrote the run's figures to `runs/signoff.csv`; no later run has compared against them yet.
 
 The following points are open or weak:
 
-- Release 1.6's layout misses setup at SS by 75.1 ps and its sign-off fails, as described
-  above. The SRAM-input slacks under the 55 ps check exist only for that failing layout
-  (run record, section 4), and the skew schedule, hold budget and integration tables in
-  `doc/` are still those of the earlier releases.
-- The ECO round has no slew repair after its reroute; in release-8 the detours left slews
-  over 320 ps, which the next run's routing session is meant to avoid but does not check.
-- The layout of release 1.6 will carry no spare cells. ECO 2's modules belonged to the ECO
+- The power, the IR drop and every slack into and out of the SRAMs rest on the SRAM's
+  typical-only placeholder view (section 2), so they are estimates.
+- The Vt stage's own margins were not reached: 27 setup paths stay under 20 ps at SS with
+  no cell left to swap, and hold at FF is +5.3 ps against the 6 ps that the stage aims at
+  for flat timing at the top. Sign-off's limits are met.
+- The layout of release 1.6 carries no spare cells. ECO 2's modules belonged to the ECO
   chain that the new run replaces, and its stages run only at commit c2e3e81.
 - ID still reads 0x5743_4203, the value of release 1.5, so software cannot tell release 1.5
   from release 1.6 by the version field.
@@ -142,8 +134,6 @@ The following points are open or weak:
 - The sign-off bench checks SNOOPS at each carry into bits 10 to 14. Bits 15 to 31 and the
   wrap are checked by `make snoops-wrap`, since its case deposits a count near 2^32 inside
   the design, which the sign-off bench may not do.
-- The figures that rest on the SRAM's typical-only placeholder view are estimates, as
-  described in section 2.
 
 ## 4 Tools
 
@@ -166,8 +156,8 @@ placed database with the floorplan and scan check. The second runs the sign-off 
 lock, design, bench, coverage, mutants and faults. The third runs the reference model's
 self-test and its comparison with the kept output of each traffic file, the four-state
 Icarus run of the RTL, the SNOOPS wrap and STATUS[3] source checks, and the SRAM check
-derate of both SDC files (`make check-sram-derate`), each with its bad input. CI ends with a line `ci: N passed, N failed`. From a clean clone of commit a0d3440 with an empty HOME it passed 8
-steps in 1,622 s (run ci-15), beside the hand-off reports of run release-8. The faults check stays in CI
+derate of both SDC files (`make check-sram-derate`), each with its bad input. CI ends with a line `ci: N passed, N failed`. From a clean clone of commit cd2537a with an empty HOME it passed 8
+steps in 1,516 s (run ci-17), beside the Vt and final stages of run release-11. The faults check stays in CI
 because it runs within the time of the placement lane, and a change to the RTL or the bench
 is what can let a planted fault pass unseen.
 
