@@ -260,6 +260,9 @@ ci-17         cd2537a     .ci/run, the same, beside run         8 passed in 1,51
 so-r11        b541fb9     signoff run --record on release-11,   SIGNOFF PASS, 29 passed; setup +5.9 ps at SS,
                           beside the own checks, then make      hold +5.3 ps at FF; every own check passes and
                           handoff                               each bad input fails; views within 0.3 ps
+ci-18         988d2af     .ci/run from a clean clone, empty     8 passed in 1,318 s (synthesis 187 s, placement
+                          HOME, on release 1.6's signed-off     lane 1,131 s, function lane 843 s, RTL checks
+                          commit                                357 s)
 gatesim-1     d164fab     size, gatesim                         size passes (47,183 of 100,000 planned cells);
                                                                 all 12 runs pass on the synthesised netlist from
                                                                 three random starts and all ones; the final

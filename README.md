@@ -156,8 +156,8 @@ placed database with the floorplan and scan check. The second runs the sign-off 
 lock, design, bench, coverage, mutants and faults. The third runs the reference model's
 self-test and its comparison with the kept output of each traffic file, the four-state
 Icarus run of the RTL, the SNOOPS wrap and STATUS[3] source checks, and the SRAM check
-derate of both SDC files (`make check-sram-derate`), each with its bad input. CI ends with a line `ci: N passed, N failed`. From a clean clone of commit cd2537a with an empty HOME it passed 8
-steps in 1,516 s (run ci-17), beside the Vt and final stages of run release-11. The faults check stays in CI
+derate of both SDC files (`make check-sram-derate`), each with its bad input. CI ends with a line `ci: N passed, N failed`. From a clean clone of commit 988d2af with an empty HOME it passed 8
+steps in 1,318 s (run ci-18). The faults check stays in CI
 because it runs within the time of the placement lane, and a change to the RTL or the bench
 is what can let a planted fault pass unseen.
 
